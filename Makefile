@@ -88,7 +88,7 @@ ROUTE_INPUTS   = $(VIEW_INPUTS) $(SDC_INPUTS)
 
 COMMON_SETTINGS    = DESIGN_TOP PLATFORM_DIR TECH_LEF MACRO_CELLS PLACE_SITE \
                      CLOCK_WIRE_LAYER MAX_FANOUT THREADS
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SCAN_FLOP FLOP_PATTERN \
+FLOORPLAN_SETTINGS = DIE_SIZE_UM CORE_UTILIZATION CORE_ASPECT CORE_MARGIN SCAN_FLOP FLOP_PATTERN \
                      MACRO_HALO_X MACRO_HALO_Y MACRO_PIN_STRIP ACC_CHANNEL FFT_CHANNEL \
                      FFT_STACK_GAP TAP_STRIP ACC_STRIP PIN_LAYERS_NS PIN_LAYERS_EW \
                      TAP_CELL M9_WIDTH M9_PITCH
@@ -140,9 +140,10 @@ export FF_LIB_FILES
 
 LATE_INPUTS     = $(ROUTE_INPUTS) flow/corners.tcl
 CTS_SETTINGS    = UNIT_GATE_PATTERN CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS \
-                  PORT_TRIM_REGISTERS PORT_TRIM_BUFFER
+                  CLOCK_PORTS CLOCK_SLEW_PS CLOCK_LEAF_SPAN_UM CLOCK_LEAF_FANOUT CLOCK_LEAF_BUFFER \
+                  PORT_TRIM_PCT PORT_TRIM_SKIP PORT_TRIM_BUFFER PORT_LATE_BUFFERS SLEW_MARGIN_PCT
 GRT_SETTINGS    = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS \
-                  SETUP_MARGIN_PS HOLD_MARGIN_PS
+                  SETUP_MARGIN_PS HOLD_MARGIN_PS SLEW_MARGIN_PCT
 ROUTE_SETTINGS  = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS
 FILL_SETTINGS   = FILL_CELLS
 ECO_SETTINGS    = RCX_RULES ECO_SETUP_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_REROUTE FILL_CELLS ROUTE_THREADS \
@@ -229,14 +230,16 @@ $(FINAL_DIR)/tonopah_sre.gds: $(STAMPS)/views.sum
 # Sign-off
 # ----------------------------------------------------------------------------
 
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT   ?= build/signoff/full
+# --record writes the run's main figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS   = $(wildcard flow/checks.mk)
 
 # The command and the project's own checks both run, and either failing fails
 signoff: views
 	@mkdir -p $(LOGS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 \
 	  | tee $(LOGS)/signoff.log || status=1; \
 	if [ -n "$(OWN_CHECKS)" ]; then \
 	  $(MAKE) --no-print-directory -f $(OWN_CHECKS) own-checks THREADS=$(THREADS) \
@@ -298,3 +301,11 @@ ci-targets: $(FLOW_DIR)/5_repair.odb
 
 clean:
 	rm -rf $(FLOW_DIR) $(FINAL_DIR) $(LIB_DIR) $(LIB_DIR).sum
+
+# ----------------------------------------------------------------------------
+# A script of one's own in the flow's environment: make script SCRIPT=FILE
+# ----------------------------------------------------------------------------
+
+.PHONY: script
+script:
+	$(OPENROAD) $(SCRIPT)

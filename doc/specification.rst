@@ -420,6 +420,13 @@ die area                                       26,927.5 um2
 The core width is a multiple of the site width and its height a multiple of
 the row height, so the die ratio is 1.7996.
 
+The figures are those of the netlist at RTL freeze (commit e38f81b). The
+outline is fixed at that point: the flow holds the die as 220.158 x
+122.310 um, places the core 2.16 um inside it, and refuses an outline whose
+core is off the site grid. The floorplan stage still derives the outline of
+the current netlist by the rule above and reports it beside the fixed one,
+so that a later netlist that would need another outline shows.
+
 9.2 Macros and bands
 --------------------
 

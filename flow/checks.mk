@@ -8,6 +8,7 @@ THREADS        ?= 4
 CHECK_DIR      ?= build/checks
 FINAL_NETLIST  ?= build/final/tonopah_sre.v
 FINAL_ODB      ?= build/final/tonopah_sre.odb
+STARTING_ODB   ?= build/flow/3_scan.odb
 SHIFT_DESIGN   ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),build/flow/5_repair.odb)
 SIGNOFF_CONFIG ?= signoff/tonopah_sre.toml
 
@@ -56,8 +57,11 @@ audit-cells:
 	@$(PYTHON) flow/audit_cells.py $(FINAL_NETLIST) --top tonopah_sre \
 	  --scratch $(CHECK_DIR)/audit
 
+# Utilization is a starting target, read on the scan netlist as floorplanned;
+# the rest is read on the final database.
 check-targets:
-	@$(PYTHON) flow/check_targets.py $(FINAL_ODB) --scratch $(CHECK_DIR)/targets
+	@$(PYTHON) flow/check_targets.py $(FINAL_ODB) --starting $(STARTING_ODB) \
+	  --scratch $(CHECK_DIR)/targets
 
 # ----------------------------------------------------------------------------
 # Tests of the checks

@@ -18,6 +18,76 @@ proc plain_name {object} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# The registers on port paths, by the names of their instances, traced
+# through combinational cells on the netlist (OpenSTA's get_fanin crashed
+# here). A register is a cell with a CLK pin; macros and clock gates end a
+# trace without counting. The asynchronous resets and the scan controls have
+# no port budget.
+set port_skip [list {*}$::env(CLOCK_PORTS) {*}$::env(PORT_TRIM_SKIP)]
+
+proc is_stop {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [string match ICG* [$master getName]]}]
+}
+
+proc trace_port {bterm} {
+  set found {}
+  set seen [dict create]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets [list [$bterm getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_stop $inst]} {
+        continue
+      }
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} {
+          lappend nets [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_register_pins {} {
+  set found [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set name [$bterm getName]
+    if {[lsearch -exact $::port_skip [regsub {\[\d+\]$} $name ""]] >= 0} {
+      continue
+    }
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach inst_name [trace_port $bterm] {
+      dict set found $inst_name 1
+    }
+  }
+  return $found
+}
+
+set ports [port_register_pins]
+puts "port registers: [dict size $ports]"
+
+# ----------------------------------------------------------------------------
 # Unit gates at the clock root
 # ----------------------------------------------------------------------------
 
@@ -59,48 +129,11 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
-# Port register trim
+# Buffers on the built tree
 # ----------------------------------------------------------------------------
 
-# The tap register sits beside the root behind fine gates of its own, so its
-# short tree clocks it about 45 ps before the clock's mean, close to the
-# edge of the port window (5% of the period). A buffer after each of those
-# gates moves it towards the mean, one step at a time and never past it.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-
-proc trim_offsets {pattern} {
-  set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
-  set offsets {}
-  foreach corner {slow fast} {
-    set sum 0.0
-    set members {}
-    dict for {pin corners} $latencies {
-      set sum [expr {$sum + [dict get $corners $corner]}]
-      if {[string match $pattern [get_full_name $pin]]} {
-        lappend members [dict get $corners $corner]
-      }
-    }
-    set mean [expr {$sum / [dict size $latencies]}]
-    foreach value $members {
-      lappend offsets [sta::time_sta_ui [expr {$value - $mean}]]
-    }
-  }
-  if {![llength $offsets]} {
-    error "no register matches $pattern"
-  }
-  return [lsort -real $offsets]
-}
-
-proc gate_root {net} {
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -111,51 +144,240 @@ proc driver_of {net} {
   return ""
 }
 
-# insert_buffer crashes on this flat database (in makeNewInstName), so the
-# buffer is built by odb: it takes over every load of the gate's net and is
-# placed at the gate for the legalizer to settle.
-proc trim_buffer {root name} {
+# insert_buffer crashes on this flat database (in makeNewInstName), so a
+# buffer is built by odb: it takes over the given clock pins from their net
+# and stands at their centre for the legalizer to settle.
+proc clock_buffer {net iterms master_name name} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(PORT_TRIM_BUFFER)]
+  set master [[ord::get_db] findMaster $master_name]
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block ${name}_clk]
-  $net setSigType CLOCK
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
-    }
+  set out [odb::dbNet_create $block ${name}_clk]
+  $out setSigType CLOCK
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+    $iterm disconnect
+    $iterm connect $out
   }
-  [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $net
-  lassign [[driver_of $root] getAvgXY] found x y
-  $buffer setLocation $x $y
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  set count [llength $iterms]
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
   $buffer setPlacementStatus PLACED
 }
 
-set window [expr {0.05 * [get_property [get_clocks clk] period]}]
-set roots [dict create]
-foreach inst [$block getInsts] {
-  if {[string match $::env(PORT_TRIM_REGISTERS) [plain_name $inst]]} {
-    set root [gate_root [[$inst findITerm CLK] getNet]]
-    dict set roots [$root getName] $root
-  }
+proc odb_iterm {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
 }
-set handle [open [file join $report_dir port_trim.txt] w]
-puts $handle "# port_trim.txt    generated by flow/cts.tcl"
-puts $handle "gate roots: [join [lsort [dict keys $roots]]]"
-for {set step 0} {$step < 4} {incr step} {
-  set offsets [trim_offsets $::env(PORT_TRIM_REGISTERS)]
-  puts $handle [format "step %d  offset from mean %7.1f to %7.1f ps" $step \
-    [lindex $offsets 0] [lindex $offsets end]]
-  if {[lindex $offsets 0] > -$window / 2 || [lindex $offsets end] > 0} {
+
+# ----------------------------------------------------------------------------
+# Clock leaves
+# ----------------------------------------------------------------------------
+
+# The builder works to the Liberty slew, and a few small gated nets end as
+# one long leaf (a gate's registers spread along a band), whose slew is over
+# the clock-pin limit (60 ps at TT). Each clock net with a register pin over
+# CLOCK_SLEW_PS at the slow corner, where these slews are about 10% above TT,
+# gets a buffer for each group of its registers within a square of
+# CLOCK_LEAF_SPAN_UM. The split nets are listed in the report.
+proc slow_leaves {} {
+  set limit [expr {$::env(CLOCK_SLEW_PS) * 1e-12}]
+  set macros [::clock_arrival::macros]
+  set nets [dict create]
+  # Slews are read off the graph, so the timing is brought up to date first
+  sta::worst_slack_cmd max
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] in $macros} {
+      continue
+    }
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
+    if {$slew > $limit} {
+      set iterm [odb_iterm $pin]
+      set net [$iterm getNet]
+      dict set nets [$net getName] net $net
+      dict lappend nets [$net getName] slews $slew
+    }
+  }
+  return $nets
+}
+
+# Registers of one net in groups of at most CLOCK_LEAF_FANOUT within a square
+# of CLOCK_LEAF_SPAN_UM, by halving the longer side of their box
+proc leaf_groups {iterms} {
+  set span [expr {round($::env(CLOCK_LEAF_SPAN_UM) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set points {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] <= $::env(CLOCK_LEAF_FANOUT) && $width <= $span && $height <= $span} {
+    return [list $iterms]
+  }
+  set index [expr {$width >= $height ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $index $points] {lindex $point 2}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [leaf_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [leaf_groups [lrange $sorted $half end]]]
+}
+
+set handle [open [file join $report_dir clock_leaves.txt] w]
+puts $handle "# clock_leaves.txt    generated by flow/cts.tcl"
+set split 0
+for {set round 0} {$round < 2} {incr round} {
+  set leaves [slow_leaves]
+  puts $handle "round $round: [dict size $leaves] nets with a register pin over $::env(CLOCK_SLEW_PS) ps"
+  if {![dict size $leaves]} {
     break
   }
-  set index 0
-  dict for {name root} $roots {
-    trim_buffer $root port_trim_${step}_$index
-    incr index
+  foreach name [lsort [dict keys $leaves]] {
+    set net [dict get $leaves $name net]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    set groups [leaf_groups $sinks]
+    set driver [driver_of $net]
+    set driver_inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+    if {$driver_inst ne "" && [string match BUF* [[$driver_inst getMaster] getName]]} {
+      # A buffer is cloned for each group, on its own input net, so that the
+      # registers keep the number of stages above them
+      set source [[$driver_inst findITerm A] getNet]
+      set master [[$driver_inst getMaster] getName]
+      foreach group $groups {
+        clock_buffer $source $group $master clock_leaf_$split
+        incr split
+      }
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $net
+    } else {
+      # Behind a clock gate, each group gets a buffer of its own
+      foreach group $groups {
+        clock_buffer $net $group $::env(CLOCK_LEAF_BUFFER) clock_leaf_$split
+        incr split
+      }
+    }
+    puts $handle [format "  %-40s worst %5.1f ps, %d loads in %d groups" $name \
+      [expr {[tcl::mathfunc::max {*}[dict get $leaves $name slews]] * 1e12}] \
+      [llength $sinks] [llength $groups]]
   }
+  estimate_parasitics -placement
+}
+puts $handle "buffers added: $split"
+close $handle
+puts [exec cat [file join $report_dir clock_leaves.txt]]
+
+# ----------------------------------------------------------------------------
+# Port register trim
+# ----------------------------------------------------------------------------
+
+# Registers on port paths must be clocked within 5% of the period of their
+# clock's mean arrival at every corner. Those that the tree clocks more than
+# PORT_TRIM_PCT of that window early (the tap and snapshot read registers
+# beside the root) move to a buffer of their own on their leaf, one step at a
+# time; a step adds about one buffer's delay, less than the threshold, so
+# none passes the mean. The leaf buffer of a register as late takes the next
+# size of PORT_LATE_BUFFERS at each step; those left late are counted.
+# {pin {clock offset_slow offset_fast}} in ps for the port registers
+proc port_offsets {ports} {
+  set all [::clock_arrival::latencies [::clock_arrival::macros]]
+  set offsets {}
+  dict for {clock pins} $all {
+    set means {}
+    foreach corner {slow fast} {
+      set sum 0.0
+      dict for {pin corners} $pins {
+        set sum [expr {$sum + [dict get $corners $corner]}]
+      }
+      dict set means $corner [expr {$sum / [dict size $pins]}]
+    }
+    dict for {pin corners} $pins {
+      set name [get_full_name $pin]
+      if {[dict exists $ports [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+        set values [list $clock]
+        foreach corner {slow fast} {
+          lappend values [sta::time_sta_ui [expr {[dict get $corners $corner] - [dict get $means $corner]}]]
+        }
+        lappend values $pin
+        dict set offsets $name $values
+      }
+    }
+  }
+  return $offsets
+}
+
+proc offset_range {offsets clock} {
+  set values {}
+  dict for {pin entry} $offsets {
+    lassign $entry name slow fast
+    if {$name eq $clock} {
+      lappend values $slow $fast
+    }
+  }
+  set values [lsort -real $values]
+  return [format "%7.1f to %7.1f ps" [lindex $values 0] [lindex $values end]]
+}
+
+set handle [open [file join $report_dir port_trim.txt] w]
+puts $handle "# port_trim.txt    generated by flow/cts.tcl"
+puts $handle "port registers: [dict size $ports]"
+set trimmed 0
+for {set step 0} {1} {incr step} {
+  set offsets [port_offsets $ports]
+  set early [dict create]
+  set late [dict create]
+  foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+    set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+    set threshold [expr {$window * $::env(PORT_TRIM_PCT) / 100.0}]
+    puts $handle [format "step %d  %-5s offset from mean %s" $step $clock [offset_range $offsets $clock]]
+    dict for {pin entry} $offsets {
+      lassign $entry name slow fast object
+      if {$name ne $clock} {
+        continue
+      }
+      set iterm [odb_iterm $object]
+      if {min($slow, $fast) < -$threshold} {
+        dict lappend early [[$iterm getNet] getName] $iterm
+      } elseif {max($slow, $fast) > $threshold} {
+        dict lappend late [[$iterm getNet] getName] $iterm
+      }
+    }
+  }
+  if {(![dict size $early] && ![dict size $late]) || $step >= 3} {
+    break
+  }
+  set count 0
+  dict for {name iterms} $early {
+    clock_buffer [[lindex $iterms 0] getNet] $iterms $::env(PORT_TRIM_BUFFER) port_trim_${step}_$count
+    incr count
+    incr trimmed [llength $iterms]
+  }
+  # The leaf buffer of a late register takes the next larger size
+  set upsized 0
+  set held 0
+  dict for {name iterms} $late {
+    set leaf [driver_of [[lindex $iterms 0] getNet]]
+    set sizes $::env(PORT_LATE_BUFFERS)
+    set index [expr {$leaf eq "" ? -1 : [lsearch -exact $sizes [[[$leaf getInst] getMaster] getName]]}]
+    if {$index < 0 || $index == [llength $sizes] - 1} {
+      incr held [llength $iterms]
+      continue
+    }
+    [$leaf getInst] swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+    incr upsized
+  }
+  puts $handle "step $step  [dict size $early] early leaves, $trimmed register moves so far;\
+    [dict size $late] late leaves, $upsized leaf buffers upsized, $held registers left"
   estimate_parasitics -placement
 }
 close $handle
@@ -180,7 +402,7 @@ report_worst_slack -min -digits 1
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -setup_margin $::env(SETUP_MARGIN_PS)

@@ -52,8 +52,11 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# The core holds the cells at the starting utilization. The die is the core
+# The outline is fixed at RTL freeze as DIE_SIZE_UM, so that later netlists
+# keep the same floorplan. It was derived from the frozen netlist as below:
+# the core holds the cells at the starting utilization, the die is the core
 # plus the margin on every side, and its width is the aspect times its height.
+# The derivation is repeated here and reported beside the fixed outline.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set aspect      $::env(CORE_ASPECT)
 set margin      $::env(CORE_MARGIN)
@@ -62,13 +65,21 @@ set core_target [expr {($cell_area + $macro_area) / $utilization}]
 set a [expr {$aspect}]
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set derived_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
 set margin_dbu  [dbu $margin]
-set core_width  [expr {round(([dbu [expr {$aspect * $die_height}]] - 2 * $margin_dbu) \
-                             / double($site_width)) * $site_width}]
-set core_height [expr {round(([dbu $die_height] - 2 * $margin_dbu) \
-                             / double($row_height)) * $row_height}]
+set derived_core_width  [expr {round(([dbu [expr {$aspect * $derived_height}]] - 2 * $margin_dbu) \
+                                     / double($site_width)) * $site_width}]
+set derived_core_height [expr {round(([dbu $derived_height] - 2 * $margin_dbu) \
+                                     / double($row_height)) * $row_height}]
+
+# The fixed outline must put the core on whole sites and rows
+lassign $::env(DIE_SIZE_UM) fixed_width fixed_height
+set core_width  [expr {[dbu $fixed_width] - 2 * $margin_dbu}]
+set core_height [expr {[dbu $fixed_height] - 2 * $margin_dbu}]
+if {$core_width % $site_width || $core_height % $row_height} {
+  error "DIE_SIZE_UM $::env(DIE_SIZE_UM) leaves a core off the site grid"
+}
 set die_width   [expr {$core_width + 2 * $margin_dbu}]
 set die_height  [expr {$core_height + 2 * $margin_dbu}]
 
@@ -99,6 +110,9 @@ puts $handle [format "%-28s %10.2f" utilization_pct \
 puts $handle [format "%-28s %10.3f x %.3f" die_um [um $die_width] [um $die_height]]
 puts $handle [format "%-28s %10.3f x %.3f" core_um [um $core_width] [um $core_height]]
 puts $handle [format "%-28s %10.4f" die_aspect [expr {double($die_width) / $die_height}]]
+puts $handle [format "%-28s %10.3f x %.3f" derived_die_um \
+  [um [expr {$derived_core_width + 2 * $margin_dbu}]] [um [expr {$derived_core_height + 2 * $margin_dbu}]]]
+puts $handle [format "%-28s %10s" outline_source "fixed (DIE_SIZE_UM)"]
 close $handle
 puts [exec cat [file join $report_dir outline.txt]]
 

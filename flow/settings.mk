@@ -35,6 +35,11 @@ export ABC_LOAD_FF           := 3.898
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# The outline, fixed at RTL freeze (commit e38f81b). It was derived from the
+# measured cell area of that netlist, flops counted as scan flops, plus the
+# macros at CORE_UTILIZATION and CORE_ASPECT with CORE_MARGIN on every side;
+# the floorplan reports the derivation for the current netlist beside it.
+export DIE_SIZE_UM           := 220.158 122.310
 export CORE_UTILIZATION      := 53
 export CORE_ASPECT           := 1.8
 export CORE_MARGIN           := 2.16
@@ -92,8 +97,26 @@ export UNIT_GATE_PATTERN     := u_gate_*/u_icg
 export CTS_BUFFERS           := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER       := BUFx12_ASAP7_75t_L
 export HOLD_MARGIN_PS        := 10
-export PORT_TRIM_REGISTERS   := u_capture/tap_word*
+export CLOCK_PORTS           := clk hclk
+# Clock leaves: the slow-corner slew above which a leaf is split, and the
+# square and number of registers that each new buffer serves
+export CLOCK_SLEW_PS         := 50
+export CLOCK_LEAF_SPAN_UM    := 30
+export CLOCK_LEAF_FANOUT     := 8
+export CLOCK_LEAF_BUFFER     := BUFx4_ASAP7_75t_L
+# Port registers earlier than this share of their 5% window are trimmed.
+# The asynchronous resets and the scan controls have no port budget.
+export PORT_TRIM_PCT         := 50
+export PORT_TRIM_SKIP        := rst_n hresetn scan_en scan_mode
 export PORT_TRIM_BUFFER      := BUFx4_ASAP7_75t_L
+# Sizes for the leaf buffer of a late port register. With BUFx24 as well,
+# the latest port register came out 4 ps later in the tree stage's trim
+# report than one step before.
+export PORT_LATE_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L \
+                                BUFx16f_ASAP7_75t_L
+# Signal slew and capacitance are repaired to this share below the Liberty
+# limits, since the routed wires load the drivers more than the estimates.
+export SLEW_MARGIN_PCT       := 15
 
 # ----------------------------------------------------------------------------
 # Global and detailed routing

@@ -54,10 +54,18 @@ def cell_power(report_path, window):
         reasons = [item.get("text", "") for item in check.get("items", []) if item.get("status") != "pass"]
         raise RatioError("the power check of the %s window is %s%s"
                          % (window, check.get("status"), (": " + reasons[0]) if reasons else ""))
-    figures = check.get("figures") or report.get("figures", {})
+    # The check gives each figure as a table with its value; a figure that is
+    # missing or not a number stops the script.
+    figures = {}
+    for name, entry in (check.get("figures") or {}).items():
+        figures[name] = entry.get("value") if isinstance(entry, dict) else entry
     for name in ("power_mw", "macro_power_mw"):
-        if not isinstance(figures.get(name), (int, float)):
+        if name not in figures:
             raise RatioError("%s has no figure %s" % (report_path, name))
+    for name in ("power_mw",) + NON_CELL_PARTS:
+        value = figures.get(name, 0.0)
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise RatioError("%s gives the figure %s as %r, not a number" % (report_path, name, value))
     cells = figures["power_mw"] - sum(figures.get(name, 0.0) for name in NON_CELL_PARTS)
     if cells <= 0:
         raise RatioError("%s gives %.4g mW of standard-cell power" % (report_path, cells))

@@ -38,6 +38,11 @@ class PowerRatio(unittest.TestCase):
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("has no figure macro_power_mw", result.stdout)
 
+    def test_figure_not_a_number_fails(self):
+        result = reports("power_text_value.json")
+        self.assertEqual(result.returncode, 1, result.stdout)
+        self.assertIn("gives the figure macro_power_mw as 'n/a', not a number", result.stdout)
+
     def test_failed_power_check_fails(self):
         result = reports("power_failed.json")
         self.assertEqual(result.returncode, 1, result.stdout)
