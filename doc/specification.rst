@@ -473,6 +473,33 @@ centre line so that a mirrored copy meets the same chip grid. Each macro's
 M4 supply pins are strapped on M5 at a 2.16 um pitch. Signals route on M1 to
 M7, and M8 and M9 carry only power.
 
+9.5 Clock trees
+---------------
+
+Each clock has one tree from its port. The five unit clock gates stand in
+one row just inside the core at the clk pin, so that each gated tree starts
+at the root. The trees meet three limits of the sign-off rules: a clock-pin
+slew of at most 60 ps at TT, registers on port paths within 5% of the
+period of their clock's mean arrival at every corner (47 ps on clk and
+125 ps on hclk), and macro clock pins clocked no later than the flops that
+drive them (review item R9). The tree builder works to the Liberty slew, so
+the flow adds three steps after it:
+
+1. A leaf net with a register pin over 50 ps at SS (estimated) has its
+   registers split into groups of at most 8 within 30 um, and its buffer is
+   copied for each group on the same input net, so that the registers keep
+   their number of stages.
+2. The registers on port paths are found by tracing each port through
+   combinational cells; the asynchronous resets and scan_en and scan_mode
+   are left out. Those clocked more than half their window before the mean
+   (the tap register and the snapshot read registers near the root) move to
+   a buffer of their own on their leaf.
+3. The leaf buffer of a port register clocked more than half its window
+   after the mean takes the next larger size, up to BUFx16f.
+
+The port budgets then count from the register nearest the mean, and the
+trees' timing is repaired at SS and FF with the constraints read again.
+
 10 Size
 =======
 
