@@ -14,11 +14,22 @@ set block [ord::get_db_block]
 # Violations left after routing
 # ----------------------------------------------------------------------------
 
+# The worst slack of a corner read off its worst path, since the scene's
+# worst slack was seen stale after cell swaps (-727 ps where no path was)
+proc worst_ps {corner delay} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -corner $corner \
+                          -group_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq ""} {
+    error "no $delay path at the $corner corner"
+  }
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
 proc violations {} {
   set found {}
   foreach corner {slow fast} {
     foreach {check delay} {setup max hold min} {
-      set slack [sta::time_sta_ui [sta::worst_slack_scene $corner $delay]]
+      set slack [worst_ps $corner $delay]
       if {$slack < 0} {
         lappend found "$check at $corner [format %.1f $slack] ps"
       }
@@ -77,6 +88,19 @@ proc faster_cell {name} {
   return $faster
 }
 
+# A swap names the slow corner's cell. Given the bare name, replace_cell may
+# take the fast library's cell, and some RVT cells of the two libraries have
+# unlike arcs: the session then timed setup at -897 ps where a fresh one
+# read +11.7 ps.
+proc slow_lib_cell {name} {
+  foreach lib_cell [get_lib_cells -quiet */$name] {
+    if {[string match *_SS_* [get_full_name $lib_cell]]} {
+      return $lib_cell
+    }
+  }
+  error "no slow-corner cell $name"
+}
+
 proc electrical_drivers {} {
   set text ""
   tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators}
@@ -102,7 +126,7 @@ for {set round 0} {$round < 3} {incr round} {
     set cell [get_cells [exact $name]]
     set faster [faster_cell [get_name [get_lib_cells -of_objects $cell]]]
     if {$faster ne ""} {
-      replace_cell $cell $faster
+      replace_cell $cell [slow_lib_cell $faster]
       incr swapped
     }
   }
@@ -112,6 +136,111 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 puts $handle "flavour swaps: $swaps"
+
+# Timing misses take flavour swaps too, which keep every wire: cells on the
+# setup paths under the margin at SS take a faster flavour, and cells on the
+# hold paths under the margin at FF a slower one. Each swap is undone if it
+# takes the other check under its margin (or under its start, if that was
+# lower) or makes its own check worse.
+proc slower_cell {name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour]} {
+    return ""
+  }
+  set slower $stem[dict get {SL L L R} $flavour]
+  if {[get_lib_cells -quiet */$slower] eq ""} {
+    return ""
+  }
+  return $slower
+}
+
+# The logic cells on the paths under the margin, clock trees, clock gates
+# and macros aside. Registers are left too, except that for hold the
+# launching scan flop may take a slower flavour (its clock-to-output grows).
+proc path_cells {delay corner margin} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner \
+                      -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+                      -slack_max $margin] {
+    set first 1
+    foreach pin [[$path_end path] pins] {
+      # A path's pins include its clock paths, whose buffers stay as built
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      if {[$pin is_top_level_port]} {
+        set first 0
+        continue
+      }
+      set cell [$pin instance]
+      set master [get_name [get_lib_cells -of_objects $cell]]
+      set launch $first
+      set first 0
+      if {[regexp {^(SDF|DFF|ICG|DLL|fake)} $master]} {
+        if {!($delay eq "min" && $launch && [string match SDF* $master])} {
+          continue
+        }
+      }
+      dict set found [get_full_name $cell] $cell
+    }
+  }
+  return $found
+}
+
+proc timing_swaps {delay} {
+  if {$delay eq "max"} {
+    lassign {slow fast min faster_cell} corner other_corner other other_of
+    set margin $::env(ECO_SETUP_MARGIN_PS)
+    set other_margin $::env(ECO_HOLD_MARGIN_PS)
+  } else {
+    lassign {fast slow max slower_cell} corner other_corner other other_of
+    set margin $::env(ECO_HOLD_MARGIN_PS)
+    set other_margin $::env(ECO_SETUP_MARGIN_PS)
+  }
+  set check [expr {$delay eq "max" ? "setup" : "hold"}]
+  set total 0
+  set undone 0
+  for {set round 0} {$round < 4} {incr round} {
+    set worst [worst_ps $corner $delay]
+    if {$worst >= $margin} {
+      break
+    }
+    set floor [expr {min([worst_ps $other_corner $other], $other_margin)}]
+    set cells [path_cells $delay $corner $margin]
+    puts $::handle [format "  %s round %d: worst %.1f ps, %d cells on the paths under %s ps" \
+      $check $round $worst [dict size $cells] $margin]
+    # Each swap is timed on its own and undone if it takes the other check
+    # under its floor or does not help its own
+    set swapped 0
+    dict for {name cell} $cells {
+      set now [get_name [get_lib_cells -of_objects $cell]]
+      set next [$other_of $now]
+      if {$next eq ""} {
+        continue
+      }
+      replace_cell $cell [slow_lib_cell $next]
+      set own [worst_ps $corner $delay]
+      if {[worst_ps $other_corner $other] < $floor || $own < $worst} {
+        replace_cell $cell [slow_lib_cell $now]
+        incr undone
+        continue
+      }
+      set worst $own
+      incr swapped
+      if {$worst >= $margin} {
+        break
+      }
+    }
+    incr total $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+  puts $::handle "  $check: $total swaps kept, $undone undone"
+  return $total
+}
+
+puts $handle "setup flavour swaps: [timing_swaps max]"
+puts $handle "hold flavour swaps: [timing_swaps min]"
 set before [violations]
 puts $handle "after swaps: [expr {[llength $before] ? [join $before {, }] : {none}}]"
 
@@ -204,6 +333,21 @@ if {[llength $before] && $::env(ECO_REROUTE)} {
 }
 close $handle
 puts [exec cat [file join $report_dir eco.txt]]
+
+# The corner report reads each corner's worst path, as above
+proc report_corners {stage} {
+  set path [file join $::report_dir $stage.rpt]
+  set handle [open $path a]
+  foreach corner {slow fast} {
+    foreach {check delay} {setup max hold min} {
+      puts $handle [format "%-24s %12.1f" ${check}_wns_${corner}_ps [worst_ps $corner $delay]]
+    }
+  }
+  close $handle
+  report_checks -path_delay min -scenes fast -group_path_count 3 \
+    -fields {slew cap fanout} -digits 1 >> $path
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
+}
 
 report_stage 10_eco
 report_corners 10_eco

@@ -116,7 +116,9 @@ export PORT_LATE_BUFFERS     := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
                                 BUFx16f_ASAP7_75t_L
 # Signal slew and capacitance are repaired to this share below the Liberty
 # limits, since the routed wires load the drivers more than the estimates.
-export SLEW_MARGIN_PCT       := 15
+# At 15% two spectrum bank read registers (SDFHx1) still reached 347 and
+# 323 ps on routed wires, so the margin is 30%.
+export SLEW_MARGIN_PCT       := 30
 
 # ----------------------------------------------------------------------------
 # Global and detailed routing
@@ -126,6 +128,8 @@ export SLEW_MARGIN_PCT       := 15
 # pin access and keep the most. M6 is the only horizontal layer over the FFT
 # banks, which the butterfly's nets must cross, so M6 and M7 keep none.
 export GRT_ADJUSTMENTS       := M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.00 M7 0.00
+# Hold margin of the repair at global route
+export GRT_HOLD_MARGIN_PS    := 20
 export ROUTE_THREADS         := 8
 
 # ----------------------------------------------------------------------------
@@ -139,10 +143,11 @@ export FILL_CELLS            := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# The ECO mends only what is violated on extracted wires, so that few cells
-# move on the routed database
-export ECO_SETUP_MARGIN_PS   := 0
-export ECO_HOLD_MARGIN_PS    := 0
+# The ECO mends what is within these margins on extracted wires, by flavour
+# swaps that keep every wire. Sign-off read hold 0.3 ps worse than the flow
+# in r07, so the margins are a few ps.
+export ECO_SETUP_MARGIN_PS   := 3
+export ECO_HOLD_MARGIN_PS    := 3
 
 # The round that buffers and routes again is off. On this database its
 # detailed route worked over the whole block for more than an hour and first
