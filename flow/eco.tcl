@@ -239,6 +239,77 @@ proc timing_swaps {delay} {
   return $total
 }
 
+# ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+
+# A register on a port path clocked more than ECO_PORT_PCT of its window (5%
+# of the period) from its clock's mean arrival at either corner gets a
+# faster flavour on the clock buffer that drives it if late, or a slower one
+# if early; where that buffer has none, the buffer above it. Timing is
+# swapped afterwards, so that it sees the clocks as they end.
+source [file join [file dirname [info script]] ports.tcl]
+set ports [port_register_pins]
+
+proc port_clock_swaps {} {
+  set swaps 0
+  for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set offsets [port_offsets $::ports]
+    set chosen [dict create]
+    foreach clock [lsort [lmap object [all_clocks] {get_name $object}]] {
+      set window [expr {0.05 * [get_property [get_clocks $clock] period]}]
+      set limit [expr {$window * $::env(ECO_PORT_PCT) / 100.0}]
+      puts $::handle [format "  port round %d  %-5s offset from mean %s" $round $clock \
+        [offset_range $offsets $clock]]
+      dict for {name entry} $offsets {
+        lassign $entry entry_clock slow fast pin
+        if {$entry_clock ne $clock} {
+          continue
+        }
+        if {max($slow, $fast) > $limit} {
+          set pick faster_cell
+        } elseif {min($slow, $fast) < -$limit} {
+          set pick slower_cell
+        } else {
+          continue
+        }
+        set net [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+        set net [$net getNet]
+        # The driving buffer, or the first buffer above it with a flavour left
+        while {1} {
+          set driver ""
+          foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+              set driver [$iterm getInst]
+            }
+          }
+          if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+          }
+          set next [$pick [[$driver getMaster] getName]]
+          if {$next ne ""} {
+            dict set chosen [$driver getName] [list $driver $next]
+            break
+          }
+          set net [[$driver findITerm A] getNet]
+        }
+      }
+    }
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {name entry} $chosen {
+      lassign $entry driver next
+      replace_cell [get_cells [exact [string map {\\ ""} $name]]] [slow_lib_cell $next]
+      incr swaps
+    }
+  }
+  return $swaps
+}
+
+puts $handle "port clock swaps: [port_clock_swaps]"
+
 puts $handle "setup flavour swaps: [timing_swaps max]"
 puts $handle "hold flavour swaps: [timing_swaps min]"
 set before [violations]

@@ -148,6 +148,8 @@ export RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules
 # in r07, so the margins are a few ps.
 export ECO_SETUP_MARGIN_PS   := 3
 export ECO_HOLD_MARGIN_PS    := 3
+# Port registers beyond this share of their window take clock-buffer swaps
+export ECO_PORT_PCT          := 80
 
 # The round that buffers and routes again is off. On this database its
 # detailed route worked over the whole block for more than an hour and first
