@@ -15,9 +15,10 @@ explains it. Timing is setup at SS (0.63 V, 100 C) with 5% OCV, 10% on the
 macros and 28 ps uncertainty, with the flow constraints. Up to r03 the wires
 are placement estimates and the clocks ideal. From r04 the clocks are
 propagated, hold is given at SS and FF, and the wires are placement
-estimates (r04), global-route estimates (r05) or extracted (r06). The
-commit is the one that holds the scripts and RTL of the run. Cells exclude
-taps, endcaps and fill.
+estimates (r04), global-route estimates (r05) or extracted (r06). From
+r07 the figures are sign-off's, on its own extraction, with the worst hold
+of SS, TT and FF. The commit is the one that holds the scripts and RTL of
+the run. Cells exclude taps, endcaps and fill.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,7 @@ taps, endcaps and fill.
      - 57,094
      - r06_routed.rst
    * - r07
-     - this landing
+     - d12d505
      - 10_eco, views, sign-off
      - +2.8
      - 0
@@ -121,3 +122,36 @@ taps, endcaps and fill.
      - 7,933
      - 57,094
      - r06_routed.rst
+   * - r08
+     - f0319c8
+     - whole flow and sign-off, clean checkout
+     - +11.7
+     - 0
+     - +13.3 SS, -0.5 FF
+     - 0
+     - 0 beyond stock rules
+     - 7,952
+     - 57,178
+     - r08_release.rst
+   * - r09
+     - 16a834d
+     - whole flow and sign-off, clean checkout
+     - +12.4
+     - 0
+     - +35.8 SS, +6.0 FF
+     - 0
+     - 0 beyond stock rules
+     - 8,366
+     - 62,365
+     - r09_release.rst
+   * - r10
+     - eab94cf
+     - ECO, views, sign-off: SIGNOFF PASS
+     - +12.4
+     - 0
+     - +35.6 SS, +6.0 FF
+     - 0
+     - 0 beyond stock rules
+     - 8,366
+     - 62,365
+     - r09_release.rst
