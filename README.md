@@ -71,14 +71,14 @@ with 5% OCV, 10% on the macros and 28 ps uncertainty.
 | Power, full-load window at TT | none set | 141.5 mW, of it 122.3 mW in the macros | r10 sign-off |
 | Mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 90% | r10 sign-off |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | r10 |
-| Macros | 14 (6,480 um2 at least) | 14, 6,483 um2 | r09 |
-| Outline | 1.8:1 at 53% starting utilization | 220.158 x 122.310 um, 1.800, 53.0% on the scan netlist | r09 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r09 sign-off |
+| Macros | 14 (6,480 um2 at least) | 14, 6,483 um2 | r10 |
+| Outline | 1.8:1 at 53% starting utilization | 220.158 x 122.310 um, 1.800, 53.0% on the scan netlist | r10 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.4% of branches | r10 sign-off |
 
 ## Own checks
 
 `make signoff` runs sign-off and then the project's own checks
-(`flow/checks.mk`) on the final views, and fails if either fails. In r09:
+(`flow/checks.mk`) on the final views, and fails if either fails.
 
 | Check | Target | Result in r10 |
 |---|---|---|
