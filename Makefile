@@ -141,7 +141,8 @@ export FF_LIB_FILES
 LATE_INPUTS     = $(ROUTE_INPUTS) flow/corners.tcl
 CTS_SETTINGS    = UNIT_GATE_PATTERN CTS_BUFFERS CTS_ROOT_BUFFER SETUP_MARGIN_PS HOLD_MARGIN_PS \
                   CLOCK_PORTS CLOCK_SLEW_PS CLOCK_LEAF_SPAN_UM CLOCK_LEAF_FANOUT CLOCK_LEAF_BUFFER \
-                  PORT_TRIM_PCT PORT_TRIM_SKIP PORT_TRIM_BUFFER PORT_LATE_BUFFERS SLEW_MARGIN_PCT
+                  PORT_TRIM_PCT PORT_TRIM_SKIP PORT_TRIM_BUFFER PORT_LATE_BUFFERS SLEW_MARGIN_PCT \
+                  MACRO_CLOCK_LEAD_PS
 GRT_SETTINGS    = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER GRT_ADJUSTMENTS \
                   SETUP_MARGIN_PS GRT_HOLD_MARGIN_PS SLEW_MARGIN_PCT
 ROUTE_SETTINGS  = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER ROUTE_THREADS
@@ -156,7 +157,7 @@ fill:  $(FLOW_DIR)/9_fill.odb
 eco:   $(FLOW_DIR)/10_eco.odb
 
 $(STAMPS)/cts.sum: $(FLOW_DIR)/5_repair.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(LATE_INPUTS) $< \
+	@$(STAMP) $@ flow/cts.tcl flow/ports.tcl $(LATE_INPUTS) $< \
 	  -- $(TOOLS) $(call values,$(COMMON_SETTINGS) $(CTS_SETTINGS))
 
 $(FLOW_DIR)/6_cts.odb: $(STAMPS)/cts.sum
@@ -309,3 +310,62 @@ clean:
 .PHONY: script
 script:
 	$(OPENROAD) $(SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# A finished build elsewhere is handed off as it stands with
+# FINAL_DIR=... CHECK_DIR=... HANDOFF_VIEWS= , which keeps make views away
+# from its stamps.
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_WORK    ?= build/handoff_work
+HANDOFF_VIEWS   ?= views
+CHECK_DIR       ?= build/checks
+HANDOFF_COPIES   = $(addprefix $(HANDOFF_DIR)/$(DESIGN_TOP),.gds .lef _ss.lib _ff.lib .v)
+HANDOFF_SDC      = $(HANDOFF_DIR)/$(DESIGN_TOP)_func.sdc $(HANDOFF_DIR)/$(DESIGN_TOP)_shift.sdc
+HANDOFF_REPORTS  = $(HANDOFF_DIR)/$(DESIGN_TOP)_audit.txt $(HANDOFF_DIR)/$(DESIGN_TOP)_power.txt
+POWER_REPORTS    = $(CHECK_DIR)/power/idle/report.json $(CHECK_DIR)/power/full/report.json
+
+.PHONY: handoff readback
+
+# The views are copied only when their content changed, and the rules of the
+# final views stay out of the dependencies, so that an up-to-date build is
+# not run again.
+handoff: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_DIR)
+	@for suffix in .gds .lef _ss.lib _ff.lib .v; do \
+	  cmp -s $(FINAL_DIR)/$(DESIGN_TOP)$$suffix $(HANDOFF_DIR)/$(DESIGN_TOP)$$suffix \
+	    || cp -v $(FINAL_DIR)/$(DESIGN_TOP)$$suffix $(HANDOFF_DIR)/$(DESIGN_TOP)$$suffix; \
+	done
+	@# Both corners read one extraction, so one SPEF serves them
+	@cmp -s $(FINAL_DIR)/$(DESIGN_TOP)_ss.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef \
+	  || cp -v $(FINAL_DIR)/$(DESIGN_TOP)_ss.spef $(HANDOFF_DIR)/$(DESIGN_TOP).spef
+	@$(MAKE) --no-print-directory $(HANDOFF_DIR)/MANIFEST.txt
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_%.sdc: constraints/%.sdc flow/handoff.tcl flow/corners.tcl \
+                                   $(FINAL_DIR)/$(DESIGN_TOP).odb $(FINAL_DIR)/$(DESIGN_TOP)_ss.spef
+	@mkdir -p $(HANDOFF_WORK)
+	FLOW_DIR=$(HANDOFF_WORK) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_MODE=$* \
+	  $(OPENROAD) flow/handoff.tcl > $(HANDOFF_WORK)/sdc_$*.log 2>&1 \
+	  || { tail -20 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_audit.txt: $(HANDOFF_DIR)/$(DESIGN_TOP).v flow/handoff.py flow/audit_cells.py
+	$(PYTHON_EXE) flow/handoff.py audit --handoff $(HANDOFF_DIR) --netlist $<
+
+$(HANDOFF_DIR)/$(DESIGN_TOP)_power.txt: $(POWER_REPORTS) $(FINAL_DIR)/$(DESIGN_TOP).odb flow/handoff.py
+	$(PYTHON_EXE) flow/handoff.py power --handoff $(HANDOFF_DIR) --power $(CHECK_DIR)/power \
+	  --odb $(FINAL_DIR)/$(DESIGN_TOP).odb
+
+$(POWER_REPORTS):
+	@echo "handoff: no power report $@; the own check power-ratio writes it (make signoff)"
+	@exit 1
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_COPIES) $(HANDOFF_DIR)/$(DESIGN_TOP).spef $(HANDOFF_SDC) \
+                             $(HANDOFF_REPORTS) FORCE
+	$(PYTHON_EXE) flow/handoff.py manifest --handoff $(HANDOFF_DIR) --final $(FINAL_DIR)
+
+readback: handoff
+	$(PYTHON_EXE) flow/checks/readback.py $(HANDOFF_DIR) --block $(FINAL_DIR)/$(DESIGN_TOP).odb \
+	  --tech-lef $(TECH_LEF) --ss-liberty $(SS_LIB_FILES) --ff-liberty $(FF_LIB_FILES) \
+	  --macro-liberty $(MACRO_LIBERTY) --scratch $(HANDOFF_WORK)/readback

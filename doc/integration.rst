@@ -10,73 +10,432 @@ tonopah_sre integration notes
 1 Block
 =======
 
-tonopah_sre is delivered as one hard block for each optical carrier. The
-dual-carrier DSP places two copies, and each copy is independent: it has its
-own clocks, resets, tap, result port, AHB-Lite subordinate and scan chains.
-The views are valid in the orientations R0, MX, MY and R180.
+tonopah_sre is the symbol-rate estimator of one optical carrier, delivered as
+a hard block of 220.158 x 122.310 um in ASAP7. The dual-carrier DSP places two
+copies, which are independent of each other (section 2.4).
 
-2 Views
-=======
+Every figure in these notes comes from run r10 at commit eab94cf, whose
+sign-off passed. The port arcs were read from the run's SS and FF timing
+models, and the clock arrivals and port slacks were measured with OpenSTA on
+its final database and SPEF under the functional constraints, one corner a
+session. Power, IR drop and internal slacks are those of its sign-off report.
+No timing, IR or DRC analysis of two copies or of the chip has been run.
 
-make views writes the hand-off views into build/final/. They are listed in
-the next table.
+2 Placement
+===========
 
-=========================  ==================================================
-File                       Contents
-=========================  ==================================================
-tonopah_sre.gds            layout, cells kept as instances, platform layer map
-tonopah_sre.lef            abstract with pins, obstructions and supply straps
-tonopah_sre_ss.lib         timing model at SS (0.63 V, 100 C)
-tonopah_sre_ff.lib         timing model at FF
-tonopah_sre.v              scan-inserted netlist
-tonopah_sre_ss.spef        parasitics for the SS corner
-tonopah_sre_ff.spef        parasitics for the FF corner
-tonopah_sre.sdc            constraints of the functional mode
-=========================  ==================================================
+2.1 Orientation
+---------------
 
-The macro views of the kit are typical only, so the timing models derate
-the macro arcs by 10% on top of the 5% on-chip variation. Each timing model
-is written in a session of its own corner.
+The views are valid in R0, MX, MY and R180, but only R0 and MY keep the pin
+sides that the chip expects, with the tap on the south edge facing the front
+end and the result port and AHB-Lite subordinate on the north edge. MX and
+R180 put the tap on the north edge.
 
-3 Outline and pins
-==================
+MY mirrors the block about its vertical centre line, so the chip sees the
+whole tap bus of a mirrored copy in the opposite order. tap_data[511] is then
+westmost and tap_data[0] eastmost, and sample 0 lies at the east end. The
+front end's lanes must be routed to match, or the front end mirrored with its
+copy. In MY the result port also moves to the east half of the north edge and
+the AHB-Lite port to the west half, and scan_in and scan_out change edges.
+The power straps stay where they are (section 5.1).
 
-The die is 220.158 um wide and 122.310 um high. The tap pins are on the south
-edge in lane order with sample 0 westmost, on M5 and M7. The result port is
-in the west half and the AHB-Lite port with irq, hclk and hresetn in the east
-half of the north edge, on M5 and M7. The scan inputs and controls are on the
-west edge and the scan outputs on the east edge, on M4 and M6. A mirrored
-copy reverses the lane order of the tap pins as seen in the chip, so the
-front end's tap must be routed to match.
+2.2 Pins
+--------
 
-4 Power
-=======
+The pins lie on the edges given in the next table, with positions in um from
+the block's origin in R0. Every pin is a rectangle 0.24 um deep at its edge.
 
-The block's supply pins VDD and VSS are its M9 straps, 1.6 um wide at a
-10 um pitch, placed symmetrically about the vertical centre line so that a
-mirrored copy meets the same chip grid. The chip grid connects to these
-straps from its own M9 or through vias from above at any point along them.
-Signals use M1 to M7 only, so M8 and M9 over the block are free of signal
-wires. The block's own static drop is reported by sign-off, and it adds to
-the drop of the chip grid: the chip must keep the sum within the 3% limit.
+=====  ===========================================  ======  ===================
+Edge   Ports                                        Layers  Position (um)
+=====  ===========================================  ======  ===================
+south  tap_data[0] to tap_data[511], west to east   M5, M7  x 35.532 to 184.572
+south  tap_valid, clk, rst_n                        M5, M7  x 109.788 to 110.364
+north  res_valid, res_ready, res_data[63:0]         M5, M7  x 2.988 to 109.264
+north  hclk, hresetn, ahb_*, irq                    M5, M7  x 110.652 to 217.452
+west   scan_in[15:0], scan_en, scan_mode            M4, M6  y 5.868 to 116.432
+east   scan_out[15:0]                               M4, M6  y 5.868 to 116.432
+=====  ===========================================  ======  ===================
 
-5 Clocks and resets
+scan_in[i] and scan_out[i] lie at the same height on opposite edges.
+
+2.3 Keep-outs
+-------------
+
+The abstract obstructs M1 to M9, and the threshold-voltage implant layers,
+over the whole outline. The chip can therefore route nothing over the block
+on any metal up to M9, and it reaches the block only at its pins. M1 to M7
+over the block hold the block's own signals, and M8 and M9 hold its power
+grid. The Pad layer is not obstructed, and the chip's top grid can cross the
+block on it (section 5.1). The block keeps its standard cells 2.16 um inside
+its edges.
+
+2.4 Two copies
+--------------
+
+The two copies are placed side by side at the same height, both with the tap
+to the south. Their facing edges then carry only scan pins, 16 on each edge
+on M4 and M6, and the chip routes these in the channel between the copies
+because it cannot cross either block.
+
+The recommended channel is 9.842 um wide, which puts the origins 230.000 um
+apart. The M9 straps repeat every 10 um (section 5.1), so an origin pitch of
+23 x 10 um puts the straps of both copies on one grid, with VSS at
+5.079 + 10 n um and VDD at 10.079 + 10 n um from the west copy's origin. One
+chip grid at that pitch then meets both copies alike. The channel holds one
+VSS strap of that grid 4.121 um from each edge, close to the 4.279 um at
+which each block keeps its outermost strap, and the grid's VDD positions on
+the two edges are left out. The 32 scan wires need only about 1.6 um of
+vertical M5 tracks at the 0.048 um pitch, so routing does not set the width.
+This spacing is a recommendation. The block sets no minimum, and a narrower
+channel that holds the scan wires can be used where the chip's grid need not
+continue through it.
+
+The copies share nothing but VDD and VSS. The chip may also drive both hclk
+pins from one fabric clock and share scan_en and scan_mode. Each copy has a
+clk pin that is balanced as a separate sink (section 3.2), and its own
+resets, tap, result port, AHB-Lite subordinate (with ahb_hsel and irq) and
+16 scan chains.
+
+3 Clocks and resets
 ===================
 
-clk runs at 940 ps and hclk at 2.5 ns, asynchronous to each other. Both run
-at 10 ns in scan shift. rst_n and hresetn are asynchronous, active low, and
-each is synchronized inside the block. Their minimum low times are given in
-the interface specification (section 8). The port budgets of the interface
-specification count from the mean clock arrival at the port registers, and
-the timing models carry the insertion delay of each clock.
+3.1 Insertion delay
+-------------------
+
+clk runs at 940 ps and hclk at 2.5 ns. They are asynchronous to each other,
+and both run at 10 ns in scan shift. The insertion delay of each clock from
+its pin to the register clock pins is given in the next table, in ps. Each
+register's arrival is taken midway between its early and late arrival, as
+sign-off takes it, and the macro clock pins are left out. The port registers
+are the 602 registers on clk and 216 on hclk that a port reaches through
+combinational logic.
+
+=====  ======  =====  =====  ===============  ==========  ===============
+Clock  Corner  Drive  Mean   Range            Port mean   Port range
+=====  ======  =====  =====  ===============  ==========  ===============
+clk    SS      none   422.7  354.7 to 480.5   406.6       391.2 to 459.1
+clk    FF      none   253.1  208.8 to 293.6   246.3       234.1 to 281.5
+hclk   SS      none   133.8  124.1 to 150.7   131.6       126.1 to 140.0
+hclk   FF      none    81.3   72.1 to  93.5    80.1        73.7 to  83.9
+clk    SS      BUFx4  481.6  413.5 to 539.4   465.7       450.0 to 518.0
+clk    FF      BUFx4  276.1  231.7 to 316.6   269.4       257.1 to 305.9
+hclk   SS      BUFx4  176.3  166.6 to 193.2   174.0       168.5 to 182.4
+hclk   FF      BUFx4   98.9   89.6 to 111.0    97.7        91.2 to 101.4
+=====  ======  =====  =====  ===============  ==========  ===============
+
+The rows without a driver start from an edge with no transition at the pin,
+as the timing models do. The BUFx4 rows use the sign-off constraints, which
+drive every port with BUFx4_ASAP7_75t_R, and their means are the ones that
+sign-off reported. The driver's delay and slew make the difference, 58.9 ps
+on clk at SS.
+
+The timing models carry the insertion delay as clock tree path arcs on the
+clock pins, which are the earliest and latest register arrival from an ideal
+edge without the OCV derate. For a rising edge they span 346.0 to 487.0 ps at
+SS and 204.7 to 297.0 ps at FF on clk, and 120.7 to 155.2 ps and 70.5 to
+96.0 ps on hclk.
+
+3.2 Clock arrival at the block
+------------------------------
+
+The port budgets of the interface specification (section 2) count from the
+mean clock arrival at the port registers. The constraints take as reference
+the register nearest the mean arrival over all registers of the clock, and
+sign-off holds every port register within 5% of the period of that mean
+(47 ps on clk, 125 ps on hclk). In r10 the port registers lie -31.6 to
++36.4 ps from it on clk and -7.7 to +6.1 ps on hclk at SS.
+
+The chip's clock tree must therefore balance each clock pin of the block as a
+sink whose own insertion delay is the block's mean from the pin (the rows
+without a driver, plus what the transition of the chip's last buffer adds).
+The edge then reaches the pin that much ahead of the chip registers that
+launch and capture the block's ports. A tree balanced at one corner leaves
+the difference at the other as skew at the ports, so the ports must be timed
+at both corners with the models of section 4.
+
+3.3 Resets
+----------
+
+rst_n resets the core domain and hresetn the fabric domain. Both are
+asynchronous and active low, and each is taken by a two-flop synchronizer of
+its own domain, so it can be asserted and released at any time relative to
+the clocks. Both clocks must run during either reset, because the minimum
+lengths count edges of both. The next table repeats the minimum low times of
+the interface specification (section 8).
+
+=============  ===================================
+Reset          Minimum low time
+=============  ===================================
+rst_n alone    64 clk cycles and 8 hclk cycles
+hresetn alone  16 hclk cycles and 8 clk cycles
+both           the longer of the two
+=============  ===================================
+
+The interface specification sets no order between the two resets. At
+power-up both must be applied, and they can be released in either order.
+
+A core reset alone aborts a running estimate, drops res_valid from the second
+clk edge after rst_n falls and restarts the result sequence and tap count,
+while the register file is kept and keeps serving the bus. A fabric reset
+alone returns the registers to their reset values, while a running estimate
+finishes and delivers its result on the result port. The interface
+specification (sections 7.2 and 8) gives the full behaviour.
+
+4 Port timing
+=============
+
+The timing models tonopah_sre_ss.lib and tonopah_sre_ff.lib were written by
+OpenSTA from the final database and its parasitics, under the functional
+constraints less the port drivers. Their arcs count from the rising edge at
+the block's clock pin and include the block's insertion delay. They carry no
+OCV derate and no clock uncertainty, so the chip applies its own to the block
+as to a cell. With propagated clocks OpenSTA uses the arcs as they stand.
+With ideal clocks it takes the clock tree path arcs off them (the minimum
+from setup, the maximum from hold and clock-to-output), which places the
+block's registers at the ideal edge. The shift mode has no model.
+
+The tables below give, in ps, the worst setup and hold requirement over the
+pins and both edges of each group, and clock-to-output at a 10 fF load.
+
+The tap and result port arcs are given in the next table.
+
+===============  =====  ===============  ==============  ==============
+Ports            Clock  Arc              SS              FF
+===============  =====  ===============  ==============  ==============
+tap_data[511:0]  clk    setup            -203.7          -145.1
+tap_data[511:0]  clk    hold             343.4           213.1
+tap_valid        clk    setup            -232.9          -169.3
+tap_valid        clk    hold             273.2           193.9
+res_ready        clk    setup            -264.3          -178.7
+res_ready        clk    hold             304.2           202.7
+res_valid        clk    clock to output  715.4 to 717.9  409.9 to 414.2
+res_data[63:0]   clk    clock to output  596.1 to 705.2  348.5 to 404.9
+===============  =====  ===============  ==============  ==============
+
+The AHB-Lite and interrupt arcs are given in the next table. The block does
+not read ahb_hburst, ahb_hprot, ahb_hmastlock, ahb_htrans[0] and 14 bits of
+ahb_hwdata, so those 23 inputs have no arc and no load.
+
+================  =======  ===============  ==============  ==============
+Ports             Clock    Arc              SS              FF
+================  =======  ===============  ==============  ==============
+ahb_* inputs      hclk     setup            276.6           131.7
+ahb_* inputs      hclk     hold             74.7            53.5
+ahb_hrdata[31:0]  hclk     clock to output  702.0 to 906.6  362.5 to 470.1
+ahb_hreadyout     hclk     clock to output  602.8 to 626.3  324.8 to 330.5
+ahb_hreadyout     hresetn  combinational    196.1 to 196.5  102.8 to 109.3
+ahb_hresp         hclk     clock to output  655.3 to 659.4  342.9 to 343.9
+irq               hclk     clock to output  348.6 to 350.2  190.1 to 191.6
+================  =======  ===============  ==============  ==============
+
+The scan and reset arcs are given in the next table. They are those of the
+functional mode, in which the chains are timed on the functional clocks.
+scan_en and scan_mode are held at 0 in that mode and have no arc. The reset
+ports have setup arcs only, which bound the path to the first synchronizer
+stage, and the chip can treat them as asynchronous.
+
+===============  =====  ===============  ==============  ==============
+Ports            Clock  Arc              SS              FF
+===============  =====  ===============  ==============  ==============
+scan_in[14:0]    clk    setup            -218.3          -161.7
+scan_in[14:0]    clk    hold             338.1           208.4
+scan_in[15]      hclk   setup            -8.8            -11.1
+scan_in[15]      hclk   hold             65.6            34.0
+scan_out[14:0]   clk    clock to output  565.1 to 688.2  324.5 to 398.2
+scan_out[15]     hclk   clock to output  328.4 to 338.4  184.4 to 184.7
+rst_n            clk    setup            -360.2          -231.0
+hresetn          hclk   setup            -78.3           -55.0
+===============  =====  ===============  ==============  ==============
+
+In the SS model the other input pins load their drivers with 10.7 to 14.9 fF,
+scan_en with 16.3 fF, scan_mode with 42.5 fF, clk with 23.1 fF and hclk with
+14.4 fF. Output transitions at 10 fF are at most 66 ps at SS and 31 ps at FF.
+
+5 Power
+=======
+
+5.1 Straps
+----------
+
+The supply pins are the block's M9 straps, listed in the next table. They run
+north to south, 1.6 um wide, from y = 2.151 um to y = 120.159 um, and VDD
+and VSS alternate every 5 um.
+
+====  ======  ==========================  ======  ======
+Net   Straps  Left edges (um)             Pitch   Width
+====  ======  ==========================  ======  ======
+VDD   21      9.279, 19.279 to 209.279    10 um   1.6 um
+VSS   22      4.279, 14.279 to 214.279    10 um   1.6 um
+====  ======  ==========================  ======  ======
+
+The set is symmetric about both centre lines of the block. A VDD strap is
+centred on x = 110.079 um, and the straps end 2.151 um from the north and
+south edges, so every orientation puts them at the same positions. The
+block's M8 straps (10.8 um pitch) and M5 and M6 straps lie below and are not
+pins. The chip connects to every strap, either from a grid on the Pad layer
+with V9 vias onto the straps, or with M9 straps in line with them at the
+north and south edges.
+
+5.2 IR drop
+-----------
+
+Sign-off found a worst static drop of 1.63% of the 0.7 V supply (11.4 mV) on
+VSS and 1.61% (11.3 mV) on VDD, both at spectrum banks near the north edge,
+at the full-load power of section 5.3. The sign-off configuration names no
+supply sources, so sign-off fed each net over its pins on M9. All 21 VDD and
+22 VSS straps were thus held at the ideal rail along their whole length. The
+figures are estimates, because they rest on the macro power of section 5.3.
+
+The block's drop and the drop of the chip's grid add, and the 3% limit of the
+specification holds for their sum. The chip's own grid therefore keeps 3%
+less 1.63%, that is 1.37%, and should be designed to about 1.3% (9 mV),
+measured as the worst departure of any point of the block's straps from the
+ideal rail. The block's figure holds only with every strap fed along its
+length, and a strap fed from one end gives more drop inside the block.
+
+5.3 Power
+---------
+
+The power of one copy at TT is given in the next table, in mW. Full load is
+the estimate window of the testbench workload (sign-off of r10), and idle is
+its window with the clocks running and the tap toggling at line rate but no
+estimate in progress (idle-ratio check of r10).
+
+============================================  =========  ======
+Part                                          Full load  Idle
+============================================  =========  ======
+standard cells                                19.27      2.71
+macros, typical Liberty at the workload       76.26      1.80
+macros, the specification's IR figures        46.00      46.00
+total                                         141.53     50.51
+============================================  =========  ======
+
+The macro rows are estimates. Sign-off adds the specification's figures for
+IR analysis (5 mW per 64x256 macro, 3 mW per 128x64 macro) to each macro's
+Liberty power, so its power and IR figures took a 64x256 macro at 8.0 mW and
+a 128x64 macro at 8.85 mW, more than the specification's figures alone. The
+added 46 mW also stands in the idle column. Two copies draw 283.1 mW at full
+load and 101.0 mW idle. No power was computed at SS or FF.
 
 6 Scan
 ======
 
-The block has 16 scan chains from scan_in[i] to scan_out[i]. Chains 0 to 14
-are on clk with 479 or 480 flops each, and chain 15 is on hclk with 289
-flops. The ASAP7 scan flop has only an inverted output, so chains 0 and 15
-invert between input and output while the others do not. In scan shift
-scan_mode and scan_en are 1, both clocks run at 10 ns, and every chain is
-shifted on its own clock. The reset synchronizers are bypassed by the reset
-ports while scan_mode is 1.
+The block has 16 scan chains, given in the next table as the r10 scan-shift
+check found them on the routed netlist. Chain i runs from scan_in[i] to
+scan_out[i] and stays in one clock domain. The four reset synchronizer flops
+are not scan flops and are on no chain.
+
+=======  =====  =====  =======
+Chain    Clock  Flops  Inverts
+=======  =====  =====  =======
+0        clk    479    yes
+1 to 14  clk    480    no
+15       hclk   289    yes
+=======  =====  =====  =======
+
+The ASAP7 scan flop has only an inverted output, so every flop inverts the
+data that it shifts, and a chain with an odd number of flops returns the
+complement of what was shifted in.
+
+Scan shift follows the shift-mode constraints (constraints/shift.sdc):
+
+1. scan_mode and scan_en are held at 1, which opens every clock gate.
+2. clk and hclk run at 10 ns (100 MHz) in any phase, since no chain crosses
+   domains.
+3. Every data port, scan_in and scan_out included, has 30% of the period
+   (3 ns) as input or output delay from the mean arrival of its clock.
+4. With scan_mode at 1 the reset synchronizers are bypassed and rst_n and
+   hresetn drive the domain resets directly. They are held high during shift
+   and changed only with the clocks stopped.
+
+In functional operation scan_en and scan_mode must be 0. In r10 sign-off the
+shift mode had +6,191 ps of setup slack at SS and +6.0 ps of hold slack at FF.
+
+7 Hold margin
+=============
+
+The worst hold slack inside the block in r10 sign-off is +6.0 ps at FF in
+both modes, from u_fft/load_start_reg to u_seq/loads[0]_reg. TT gives
++22.7 ps and SS +35.6 ps.
+
+No flat timing of two copies has been run for this block. On this kit, flat
+timing with both copies has been seen 4 to 6 ps worse than the block alone,
+which would take most of the block's 6.0 ps. The chip must therefore either
+time the two copies flat, with the netlist and SPEF of the hand-off set and
+its own clock tree at the clock pins, or add hold margin of its own. It should
+rely on no more margin inside the block than the 6.0 ps.
+
+The port slacks under the budgets of the interface specification are given
+in the next table, in ps. They were measured on the r10 database with the
+SPEF of the final views and the functional sign-off constraints. Where
+sign-off reports the same path (output setup at SS, output hold at FF) the
+figures agree.
+
+==========================  ========  =======  =======
+Ports                       Setup SS  Hold SS  Hold FF
+==========================  ========  =======  =======
+tap_data[511:0]             209.7     44.2     13.2
+tap_valid                   242.8     103.4    26.4
+res_ready                   226.5     75.0     18.7
+res_valid, res_data[63:0]   207.2     129.6    70.5
+ahb_* inputs                749.6     55.0     19.5
+ahb_* outputs               591.1     164.1    80.5
+irq                         1172.3    165.7    81.0
+scan_in[14:0]               322.4     48.1     17.2
+scan_in[15]                 1537.8    63.7     38.7
+scan_out[14:0]              387.6     99.7     45.1
+scan_out[15]                1538.6    150.5    75.9
+==========================  ========  =======  =======
+
+The tap has the least hold slack at the ports, 13.2 ps at FF with the minimum
+input delay of 0, so tap data must not change before the block's mean
+arrival of clk.
+
+8 Estimates
+===========
+
+The kit's SRAM macros (fakeram7_64x256 and fakeregfile_128x64) have only a
+typical Liberty view. Every run read it at SS and FF alike and derated it by
+10% (0.90 early, 1.10 late) instead of the 5% of the standard cells. The
+timing of every path into or out of a macro and the minimum period at the
+macro clock pins rest on that view, as do the macro power and total power of
+section 5.3 and the IR drop of section 5.2, so all of these are estimates.
+
+No port arc of the timing models passes through a macro, because on the r10
+netlist no port reaches a macro pin through combinational cells, and the
+insertion delays leave the macro clock pins out. The port figures of
+sections 3, 4 and 7 therefore rest on the standard cells alone. The kit has
+no layout for the macros either, so their cells are empty in the GDS.
+Sign-off's DRC and LVS took them as their LEF pins, and the chip's checks
+will see them the same way.
+
+9 Hand-off set
+==============
+
+make handoff collects the hand-off set in build/handoff from the final views
+and the project's own checks. Its files are listed in the next table.
+
+=====================  ================================================
+File                   Contents
+=====================  ================================================
+tonopah_sre.gds        layout with the kit's cells, macro cells empty
+tonopah_sre.lef        abstract with pins, obstructions and M9 straps
+tonopah_sre_ss.lib     timing model at SS (0.63 V, 100 C)
+tonopah_sre_ff.lib     timing model at FF
+tonopah_sre.v          scan-inserted netlist without fill and tap cells
+tonopah_sre.spef       parasitics for SS and FF, which share one rule set
+tonopah_sre_func.sdc   functional constraints, standing alone
+tonopah_sre_shift.sdc  scan shift constraints, standing alone
+tonopah_sre_audit.txt  approved-list audit of the netlist
+tonopah_sre_power.txt  idle-to-full ratio of standard-cell power
+MANIFEST.txt           commit of the build and the list of files
+=====================  ================================================
+
+The two constraint files name the reference register of each clock, so they
+need no script from the sign-off installation.
+
+The set is built from a clean checkout with make signoff, which builds every
+stage to the final views and runs sign-off and the own checks, followed by
+make handoff. Run r10 predates make handoff, so its views are those of make
+views and its constraints those of the constraints folder.

@@ -315,13 +315,40 @@ puts $handle "hold flavour swaps: [timing_swaps min]"
 set before [violations]
 puts $handle "after swaps: [expr {[llength $before] ? [join $before {, }] : {none}}]"
 
+# Checks still under their ECO margins, which the repair round takes on
+proc short_of_margin {} {
+  set found {}
+  foreach {check delay corners margin} [list \
+      setup max slow      $::env(ECO_SETUP_MARGIN_PS) \
+      hold  min {slow fast} $::env(ECO_HOLD_MARGIN_PS)] {
+    foreach corner $corners {
+      set slack [worst_ps $corner $delay]
+      if {$slack < $margin} {
+        lappend found "$check at $corner [format %.1f $slack] ps"
+      }
+    }
+  }
+  foreach kind {slew capacitance} {
+    set count [sta::max_${kind}_violation_count]
+    if {$count} {
+      lappend found "$count $kind"
+    }
+  }
+  return $found
+}
+
+set short [short_of_margin]
+puts $handle "under the margins: [expr {[llength $short] ? [join $short {, }] : {none}}]"
+
 # ----------------------------------------------------------------------------
 # Repair round
 # ----------------------------------------------------------------------------
 
-# Cells that the round adds, resizes or moves lose their nets' wires, and
-# only those nets are routed again.
-if {[llength $before] && $::env(ECO_REROUTE)} {
+# Cells that the round adds or resizes lose their nets' wires, and only
+# those nets are routed again. Every other cell is locked while the new ones
+# are legalized, so that no wire of an untouched net loses its pin.
+if {[llength $short] && $::env(ECO_REROUTE)} {
+  set round_start [clock seconds]
   set start [dict create]
   foreach inst [$block getInsts] {
     dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -335,14 +362,36 @@ if {[llength $before] && $::env(ECO_REROUTE)} {
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -setup_margin $::env(ECO_SETUP_MARGIN_PS)
-  detailed_placement
 
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [$inst getPlacementStatus] eq "PLACED" &&
+        [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set added 0
+  set resized 0
+  set moved 0
   set touched {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {[dict exists $start $name] && [dict get $start $name] eq $now} {
+    if {![dict exists $start $name]} {
+      incr added
+    } elseif {[dict get $start $name] eq $now} {
       continue
+    } elseif {[lindex [dict get $start $name] 0] ne [lindex $now 0]} {
+      incr resized
+    } else {
+      incr moved
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -357,6 +406,7 @@ if {[llength $before] && $::env(ECO_REROUTE)} {
       odb::dbWire_destroy $wire
     }
   }
+  puts $handle "cells added: $added, resized: $resized, moved: $moved"
   puts $handle "nets rerouted: [dict size $touched]"
 
   global_route -end_incremental
@@ -396,8 +446,10 @@ if {[llength $before] && $::env(ECO_REROUTE)} {
   set spef [file join $flow_dir 10_eco.spef]
   write_extracted $spef
   read_extracted $spef
-  set after [violations]
-  puts $handle "after: [expr {[llength $after] ? [join $after {, }] : {none}}]"
+  set after [short_of_margin]
+  puts $handle "router markers: $markers"
+  puts $handle "under the margins after: [expr {[llength $after] ? [join $after {, }] : {none}}]"
+  puts $handle "round time: [expr {([clock seconds] - $round_start) / 60}] min"
 } else {
   write_db [file join $flow_dir 10_eco.odb]
   puts $handle "no routing change, left: [expr {[llength $before] ? [join $before {, }] : {none}}]"

@@ -1,10 +1,6 @@
 # ============================================================================
 # ports.tcl    Registers on port paths and their clock offsets
 # ============================================================================
-#
-# Used by the ECO. The tree stage holds the same procedures in its own text
-# (flow/cts.tcl) until its next change, so that its stamp and its routed
-# databases stay those of run r09.
 
 # The registers on port paths, by the names of their instances, traced
 # through combinational cells on the netlist (OpenSTA's get_fanin crashed
@@ -18,11 +14,11 @@ proc is_stop {inst} {
   return [expr {[$master isBlock] || [string match ICG* [$master getName]]}]
 }
 
-proc trace_port {bterm} {
+# Registers reached from the given nets, forward into their data pins or
+# backward from their outputs
+proc trace_registers {nets forward} {
   set found {}
   set seen [dict create]
-  set forward [expr {[$bterm getIoType] eq "INPUT"}]
-  set nets [list [$bterm getNet]]
   while {[llength $nets]} {
     set net [lindex $nets end]
     set nets [lrange $nets 0 end-1]
@@ -50,6 +46,10 @@ proc trace_port {bterm} {
     }
   }
   return $found
+}
+
+proc trace_port {bterm} {
+  return [trace_registers [list [$bterm getNet]] [expr {[$bterm getIoType] eq "INPUT"}]]
 }
 
 proc port_register_pins {} {

@@ -104,6 +104,9 @@ export CLOCK_SLEW_PS         := 50
 export CLOCK_LEAF_SPAN_UM    := 30
 export CLOCK_LEAF_FANOUT     := 8
 export CLOCK_LEAF_BUFFER     := BUFx4_ASAP7_75t_L
+# Macro clock pins are clocked this far ahead of the registers that drive
+# them at FF, where setup allows, to cover the macros' 55 ps input hold
+export MACRO_CLOCK_LEAD_PS   := 60
 # Port registers earlier than this share of their 5% window are trimmed.
 # The asynchronous resets and the scan controls have no port budget.
 export PORT_TRIM_PCT         := 50
@@ -143,15 +146,14 @@ export FILL_CELLS            := FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R \
                                 FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules
 
-# The ECO mends what is within these margins on extracted wires, by flavour
-# swaps that keep every wire. Sign-off read hold 0.3 ps worse than the flow
-# in r07, so the margins are a few ps.
+# The ECO mends what is under these margins on extracted wires, first by
+# flavour swaps that keep every wire, then by a round of repair and routing.
+# The hold margin leaves the block 10 ps for the chip's flat timing, which
+# reads hold inside a block 4 to 6 ps worse than the block alone.
 export ECO_SETUP_MARGIN_PS   := 3
-export ECO_HOLD_MARGIN_PS    := 3
+export ECO_HOLD_MARGIN_PS    := 10
 # Port registers beyond this share of their window take clock-buffer swaps
 export ECO_PORT_PCT          := 80
 
-# The round that buffers and routes again is off. On this database its
-# detailed route worked over the whole block for more than an hour and first
-# stopped on a pin without access point (DRT-1231).
-export ECO_REROUTE           := 0
+# The round's detailed route works over the whole block, about half an hour
+export ECO_REROUTE           := 1
