@@ -255,9 +255,9 @@ signoff: views
 SIGNOFF_CONFIG ?= signoff/tonopah_sre.toml
 SIGNOFF_OUT    ?= build/signoff
 UNIT_TESTS     ?= fft front back control
-CI_STEPS       ?= ci-tests ci-units ci-signoff ci-flow ci-early ci-targets
+CI_STEPS       ?= ci-tests ci-proofs ci-units ci-signoff ci-flow ci-early ci-targets
 
-.PHONY: ci ci-tests ci-units ci-signoff ci-early ci-targets
+.PHONY: ci ci-tests ci-proofs ci-units ci-signoff ci-early ci-targets
 
 # Every step runs even after a failure, and the last line counts them.
 ci:
@@ -271,6 +271,11 @@ ci:
 
 ci-tests:
 	python3 -m pytest -q -p no:cacheprovider tests
+
+# Equivalence of the mutants that no port or register can see, and the tone
+# lane's range; each proof also has a task that must fail
+ci-proofs:
+	PROOF_DIR=build/proofs bash tests/proofs/run.sh
 
 ci-units:
 	@mkdir -p $(SIGNOFF_OUT)

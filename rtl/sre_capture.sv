@@ -95,11 +95,12 @@ module sre_capture (
   // --------------------------------------------------------------------------
 
   // The tap comes in 375 ps late, so it goes straight into this register,
-  // which loads only while a snapshot is armed or being taken.
+  // which loads only from the start of a snapshot to its end. It loads on
+  // snap_go as well, because the boundary word can arrive on that edge.
   logic [511:0] tap_word;
 
   always_ff @(posedge clk) begin
-    if (armed | taking) begin
+    if (snap_go | armed | taking) begin
       tap_word <= tap_data;
     end
   end

@@ -125,3 +125,22 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "$power_from"
 to_ns    = "$power_to"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "sre_peak"
+text   = ["default: begin"]
+reason = "the state register is loaded only with the ten listed codes, so codes 10 to 15 never occur"
+
+[[coverage.exclude]]
+module = "sre_seq"
+text   = ["default: state_next = IDLE;"]
+reason = "the state register is loaded only with the six listed codes, so codes 6 and 7 never occur"
+
+[[coverage.exclude]]
+module = "sre_tone_lane"
+text   = ["re_shift < -13'sd2048", "im_shift < -13'sd2048"]
+reason = "8-bit operands bound the sums to -65,024 and -65,280, which round to -2,032 and -2,040, as tests/proofs/tone_lane_range.sby proves"

@@ -1,0 +1,17 @@
+// ============================================================================
+// regfile_macro.v    Black box of the 128x64 two-port macro for proofs
+// ============================================================================
+
+(* blackbox *)
+module fakeregfile_128x64 (
+  input         rclk,
+  input         ren_in,
+  input  [6:0]  raddr_in,
+  output [63:0] rdata_out,
+  input         wclk,
+  input         wen_in,
+  input  [6:0]  waddr_in,
+  input  [63:0] wdata_in,
+  input  [63:0] wmask_in
+);
+endmodule
