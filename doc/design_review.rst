@@ -100,7 +100,8 @@ the last column covers it. Bench runs are named by their plusargs.
      - Separate lines in the size estimate; macro clock pins arrive no later
        than the flops that drive them.
      - cell counts by class after placement and after the clock tree
-       (run records)
+       (run records); hold buffers by endpoint class, run record r11
+       (1,107 of r10's 9,812 at macro inputs, 5,957 on scan shift paths)
    * - R10
      - 513 scan flops need 693 um of row, and 151 um lie between the capture
        macros.

@@ -248,6 +248,33 @@ rst_n            clk    setup            -360.2          -231.0
 hresetn          hclk   setup            -78.3           -55.0
 ===============  =====  ===============  ==============  ==============
 
+Each output has one clock-to-output table, built from its longest path, so
+a hold analysis on the model takes the longest path as well and is
+optimistic at the outputs. The chip must time hold at the outputs with the
+block's shortest clock-to-output, given in the next table in ps (with OCV,
+from the read-back of run r10's views), or flat.
+
+===================  =====  =====  =====
+Outputs              Clock  SS     FF
+===================  =====  =====  =====
+ahb_hrdata[31:0]     hclk   300.5  164.4
+ahb_hreadyout        hclk   296.5  169.3
+ahb_hresp            hclk   338.7  187.7
+irq                  hclk   298.0  164.9
+res_data[63:0]       clk    529.6  313.6
+res_valid            clk    639.7  369.4
+scan_out[14:0]       clk    502.1  289.8
+scan_out[15]         hclk   282.9  159.8
+===================  =====  =====  =====
+
+make readback reads the hand-off set back as the chip would: the abstract
+against the database (size, pins, sides, lane order, layers), the netlist
+linked with the kit's Liberty and the macros, both constraint files in a
+plain OpenSTA session, and each port's setup, hold and clock-to-output on
+the models against the block's own at SS and FF, both without OCV, within
+5 ps plus 2%. Output hold is listed there as not judged, for the reason
+above.
+
 In the SS model the other input pins load their drivers with 10.7 to 14.9 fF,
 scan_en with 16.3 fF, scan_mode with 42.5 fF, clk with 23.1 fF and hclk with
 14.4 fF. Output transitions at 10 fF are at most 66 ps at SS and 31 ps at FF.

@@ -21,7 +21,8 @@ block specification (sections 3 and 7).
 
 The ports are listed in the next table. Input and output delays are the
 budgets that the block is timed to, counted from the mean clock arrival at
-the port registers.
+the registers of the port's clock (macros aside). The registers on port
+paths are clocked within 5% of the period of that mean.
 
 =============  ===  =====  =====  ============  =============  ==============================
 Port           Dir  Width  Clock  Input delay   Output delay   Description
@@ -226,6 +227,9 @@ ABORT while BUSY                                  the estimate stops, no result,
 ABORT while not BUSY                              no effect
 ABORT while a finished result waits for the       the waiting result is discarded, ABORTED set,
 result port                                       the result on the port stays
+START in the hclk cycles right after DONE         refused while BUSY is still 1 from the done
+                                                  handshake, taken after; either outcome is
+                                                  allowed
 configuration write during an estimate            stored, used by the next START only
 read-back during an estimate                      ERROR at once, the estimate goes on
 READBACK_TRIAL written during a read-back         the read in progress keeps the trial that it

@@ -104,9 +104,6 @@ export CLOCK_SLEW_PS         := 50
 export CLOCK_LEAF_SPAN_UM    := 30
 export CLOCK_LEAF_FANOUT     := 8
 export CLOCK_LEAF_BUFFER     := BUFx4_ASAP7_75t_L
-# Macro clock pins are clocked this far ahead of the registers that drive
-# them at FF, where setup allows, to cover the macros' 55 ps input hold
-export MACRO_CLOCK_LEAD_PS   := 60
 # Port registers earlier than this share of their 5% window are trimmed.
 # The asynchronous resets and the scan controls have no port budget.
 export PORT_TRIM_PCT         := 50
