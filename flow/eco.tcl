@@ -224,6 +224,60 @@ proc timing_swaps {delay} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock-pin slew
+# ----------------------------------------------------------------------------
+
+# The tree stage splits leaves on estimated slews, and a long leaf can end
+# just over the 60 ps clock-pin limit at TT on routed wires (60.1 ps on a
+# 69 um leaf of the peak unit in r13). The buffer that drives a clock pin
+# over ECO_CLOCK_SLEW_PS at SS, where these slews are about 10% above TT,
+# takes a faster flavour, which keeps its layout.
+proc clock_slew_swaps {} {
+  set limit [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-12}]
+  set swaps 0
+  set left 0
+  for {set round 0} {$round < 2} {incr round} {
+    sta::worst_slack_cmd max
+    set chosen [dict create]
+    set left 0
+    foreach pin [sta::all_registers -clock_pins] {
+      set vertex [lindex [$pin vertices] 0]
+      if {max([$vertex slew rise max], [$vertex slew fall max]) <= $limit} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set next ""
+      if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set next [faster_cell [[$driver getMaster] getName]]
+      }
+      if {$next eq ""} {
+        incr left
+        continue
+      }
+      dict set chosen [$driver getName] [list $driver $next]
+    }
+    if {![dict size $chosen]} {
+      break
+    }
+    dict for {name entry} $chosen {
+      lassign $entry driver next
+      replace_cell [get_cells [exact [string map {\\ ""} $name]]] [slow_lib_cell $next]
+      incr swaps
+    }
+  }
+  return "$swaps, clock pins left over the limit: $left"
+}
+
+puts $handle "clock slew swaps: [clock_slew_swaps]"
+
+# ----------------------------------------------------------------------------
 # Port register clocks
 # ----------------------------------------------------------------------------
 

@@ -150,6 +150,8 @@ export ECO_SETUP_MARGIN_PS   := 3
 export ECO_HOLD_MARGIN_PS    := 3
 # Port registers beyond this share of their window take clock-buffer swaps
 export ECO_PORT_PCT          := 80
+# Clock pins over this slew at SS take a faster flavour of their buffer
+export ECO_CLOCK_SLEW_PS     := 60
 
 # The round that adds buffers and routes the block again is off: its route
 # takes as long as the first one, for the few endpoints that the swaps leave

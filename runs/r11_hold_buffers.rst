@@ -88,8 +88,24 @@ Global route time                       28 min       23 min
 The pins moved 24 to 102 ps earlier at FF. Six of the 26 (the clocks of
 accumulator banks 0 and 1, the read clocks of banks 6 and 7 and FFT banks
 0 and 2) stopped 5 to 24 ps short of their target, at the limit of their
-inputs' setup slack or of their tree. The change removes 756 buffers (8%) and leaves setup and hold at
-global route no worse, so it stays for the whole run that follows (r13).
+inputs' setup slack or of their tree. The change removed 756 buffers (8%) and left setup and hold at global
+route no worse, so it went into the whole run r13 (commit e3cbb10). There
+it failed after routing: the accumulator's macro buffers hung on the delay
+chain and root net that the unit's register tree shares (delaynet_18_clk
+carried four of them, clk_accum six), and two accumulator port registers
+then arrived 64.7 and 69.8 ps after the mean at SS, against 47 ps, even
+after the ECO's clock-buffer swaps, behind leaf buffers already at BUFx16f
+in SLVT:
+
+::
+
+   LATE    69.8    24.0 u_accum/u_bank0/rdata[4]_reg/CLK     clkbuf_4_0__f__06769_ BUFx16f_ASAP7_75t_SL
+   LATE    64.7    23.4 u_accum/beat_data[88]_reg/CLK        clkbuf_3_1_0__06775_ BUFx16f_ASAP7_75t_SL
+
+The global route's estimate had not shown it. The moves were withdrawn
+(commit 917b8ba), and the tree is again that of r10. A move that stays
+inside the part of a tree that clocks macros alone would avoid the shared
+nets, but it was not tried in this pass.
 
 4 Scan shift margin
 ===================
@@ -104,5 +120,4 @@ routing the block again (r12). The count stays as a known weakness.
 5 Not run
 =========
 
-The classes were read with the flow's constraints at FF only. The trial
-ran no detailed route; its routed figures come from r13.
+The classes were read with the flow's constraints at FF only.
