@@ -14,12 +14,14 @@ tonopah_sre is the symbol-rate estimator of one optical carrier, delivered as
 a hard block of 220.158 x 122.310 um in ASAP7. The dual-carrier DSP places two
 copies, which are independent of each other (section 2.4).
 
-Every figure in these notes comes from run r10 at commit eab94cf, whose
-sign-off passed. The port arcs were read from the run's SS and FF timing
-models, and the clock arrivals and port slacks were measured with OpenSTA on
-its final database and SPEF under the functional constraints, one corner a
-session. Power, IR drop and internal slacks are those of its sign-off report.
-No timing, IR or DRC analysis of two copies or of the chip has been run.
+Every figure in these notes comes from run r14 at commit e99b0ac, except where
+it is marked (run r10). The port arcs were read from the run's SS and FF
+timing models, and the clock arrivals, port slacks and hold slacks were
+measured with OpenSTA on its final database and SPEF under the functional
+constraints, one corner a session. The sign-off report of run r14 was not read
+for these notes, so power, IR drop and the shift-mode slacks are those of run
+r10 at commit eab94cf, whose sign-off passed. No timing, IR or DRC analysis of
+two copies or of the chip has been run.
 
 2 Placement
 ===========
@@ -114,27 +116,28 @@ combinational logic.
 =====  ======  =====  =====  ===============  ==========  ===============
 Clock  Corner  Drive  Mean   Range            Port mean   Port range
 =====  ======  =====  =====  ===============  ==========  ===============
-clk    SS      none   422.7  354.7 to 480.5   406.6       391.2 to 459.1
-clk    FF      none   253.1  208.8 to 293.6   246.3       234.1 to 281.5
-hclk   SS      none   133.8  124.1 to 150.7   131.6       126.1 to 140.0
-hclk   FF      none    81.3   72.1 to  93.5    80.1        73.7 to  83.9
-clk    SS      BUFx4  481.6  413.5 to 539.4   465.7       450.0 to 518.0
-clk    FF      BUFx4  276.1  231.7 to 316.6   269.4       257.1 to 305.9
-hclk   SS      BUFx4  176.3  166.6 to 193.2   174.0       168.5 to 182.4
-hclk   FF      BUFx4   98.9   89.6 to 111.0    97.7        91.2 to 101.4
+clk    SS      none   408.4  338.4 to 455.7   408.8       388.6 to 444.8
+clk    FF      none   244.6  201.4 to 275.9   246.2       231.2 to 269.8
+hclk   SS      none   132.5  120.7 to 145.7   132.4       126.5 to 145.7
+hclk   FF      none    79.9   70.6 to  83.7    80.2        73.8 to  83.7
+clk    SS      BUFx4  466.7  396.6 to 513.9   467.3       446.8 to 503.0
+clk    FF      BUFx4  267.3  224.1 to 298.6   269.1       253.9 to 293.1
+hclk   SS      BUFx4  174.9  163.1 to 188.0   174.8       168.8 to 188.0
+hclk   FF      BUFx4   97.4   88.1 to 101.2    97.7        91.3 to 101.2
 =====  ======  =====  =====  ===============  ==========  ===============
 
 The rows without a driver start from an edge with no transition at the pin,
 as the timing models do. The BUFx4 rows use the sign-off constraints, which
-drive every port with BUFx4_ASAP7_75t_R, and their means are the ones that
-sign-off reported. The driver's delay and slew make the difference, 58.9 ps
-on clk at SS.
+drive every port with BUFx4_ASAP7_75t_R. On run r10 the same measurement
+gave exactly the means that sign-off reported, and on run r14 it was not
+compared. The driver's delay and slew make the difference, 58.3 ps on clk at
+SS.
 
 The timing models carry the insertion delay as clock tree path arcs on the
 clock pins, which are the earliest and latest register arrival from an ideal
-edge without the OCV derate. For a rising edge they span 346.0 to 487.0 ps at
-SS and 204.7 to 297.0 ps at FF on clk, and 120.7 to 155.2 ps and 70.5 to
-96.0 ps on hclk.
+edge without the OCV derate. For a rising edge they span 330.3 to 461.4 ps at
+SS and 197.4 to 279.1 ps at FF on clk, and 117.3 to 148.9 ps and 69.1 to
+85.1 ps on hclk.
 
 3.2 Clock arrival at the block
 ------------------------------
@@ -143,8 +146,8 @@ The port budgets of the interface specification (section 2) count from the
 mean clock arrival at the port registers. The constraints take as reference
 the register nearest the mean arrival over all registers of the clock, and
 sign-off holds every port register within 5% of the period of that mean
-(47 ps on clk, 125 ps on hclk). In r10 the port registers lie -31.6 to
-+36.4 ps from it on clk and -7.7 to +6.1 ps on hclk at SS.
+(47 ps on clk, 125 ps on hclk). In r14 the port registers lie -19.9 to
++36.3 ps from it on clk and -6.1 to +13.1 ps on hclk at SS.
 
 The chip's clock tree must therefore balance each clock pin of the block as a
 sink whose own insertion delay is the block's mean from the pin (the rows
@@ -187,13 +190,15 @@ specification (sections 7.2 and 8) gives the full behaviour.
 
 The timing models tonopah_sre_ss.lib and tonopah_sre_ff.lib were written by
 OpenSTA from the final database and its parasitics, under the functional
-constraints less the port drivers. Their arcs count from the rising edge at
+constraints less the port drivers and output loads. The loads are left out
+because the model would otherwise count each output load twice, in the arrival
+and again on the table's load axis. Their arcs count from the rising edge at
 the block's clock pin and include the block's insertion delay. They carry no
 OCV derate and no clock uncertainty, so the chip applies its own to the block
-as to a cell. With propagated clocks OpenSTA uses the arcs as they stand.
-With ideal clocks it takes the clock tree path arcs off them (the minimum
-from setup, the maximum from hold and clock-to-output), which places the
-block's registers at the ideal edge. The shift mode has no model.
+as to a cell. With propagated clocks OpenSTA uses the arcs as they stand. With
+ideal clocks it takes the clock tree path arcs off them (the minimum from
+setup, the maximum from hold and clock-to-output), which places the block's
+registers at the ideal edge. The shift mode has no model.
 
 The tables below give, in ps, the worst setup and hold requirement over the
 pins and both edges of each group, and clock-to-output at a 10 fF load.
@@ -203,14 +208,14 @@ The tap and result port arcs are given in the next table.
 ===============  =====  ===============  ==============  ==============
 Ports            Clock  Arc              SS              FF
 ===============  =====  ===============  ==============  ==============
-tap_data[511:0]  clk    setup            -203.7          -145.1
-tap_data[511:0]  clk    hold             343.4           213.1
-tap_valid        clk    setup            -232.9          -169.3
-tap_valid        clk    hold             273.2           193.9
-res_ready        clk    setup            -264.3          -178.7
-res_ready        clk    hold             304.2           202.7
-res_valid        clk    clock to output  715.4 to 717.9  409.9 to 414.2
-res_data[63:0]   clk    clock to output  596.1 to 705.2  348.5 to 404.9
+tap_data[511:0]  clk    setup            -174.0          -127.9
+tap_data[511:0]  clk    hold             337.6           207.7
+tap_valid        clk    setup            -225.0          -162.1
+tap_valid        clk    hold             263.5           186.4
+res_ready        clk    setup            -227.8          -159.0
+res_ready        clk    hold             286.0           184.1
+res_valid        clk    clock to output  680.5 to 685.1  393.9 to 397.9
+res_data[63:0]   clk    clock to output  549.4 to 669.2  322.5 to 377.9
 ===============  =====  ===============  ==============  ==============
 
 The AHB-Lite and interrupt arcs are given in the next table. The block does
@@ -220,13 +225,13 @@ ahb_hwdata, so those 23 inputs have no arc and no load.
 ================  =======  ===============  ==============  ==============
 Ports             Clock    Arc              SS              FF
 ================  =======  ===============  ==============  ==============
-ahb_* inputs      hclk     setup            276.6           131.7
-ahb_* inputs      hclk     hold             74.7            53.5
-ahb_hrdata[31:0]  hclk     clock to output  702.0 to 906.6  362.5 to 470.1
-ahb_hreadyout     hclk     clock to output  602.8 to 626.3  324.8 to 330.5
-ahb_hreadyout     hresetn  combinational    196.1 to 196.5  102.8 to 109.3
-ahb_hresp         hclk     clock to output  655.3 to 659.4  342.9 to 343.9
-irq               hclk     clock to output  348.6 to 350.2  190.1 to 191.6
+ahb_* inputs      hclk     setup            280.6           133.3
+ahb_* inputs      hclk     hold             81.0            53.6
+ahb_hrdata[31:0]  hclk     clock to output  676.4 to 894.9  348.7 to 463.8
+ahb_hreadyout     hclk     clock to output  573.0 to 579.4  303.5 to 306.9
+ahb_hreadyout     hresetn  combinational    154.8 to 159.5  82.6 to 88.8
+ahb_hresp         hclk     clock to output  610.8 to 610.9  319.1 to 320.6
+irq               hclk     clock to output  302.6 to 303.0  166.7 to 167.3
 ================  =======  ===============  ==============  ==============
 
 The scan and reset arcs are given in the next table. They are those of the
@@ -238,33 +243,33 @@ stage, and the chip can treat them as asynchronous.
 ===============  =====  ===============  ==============  ==============
 Ports            Clock  Arc              SS              FF
 ===============  =====  ===============  ==============  ==============
-scan_in[14:0]    clk    setup            -218.3          -161.7
-scan_in[14:0]    clk    hold             338.1           208.4
-scan_in[15]      hclk   setup            -8.8            -11.1
-scan_in[15]      hclk   hold             65.6            34.0
-scan_out[14:0]   clk    clock to output  565.1 to 688.2  324.5 to 398.2
-scan_out[15]     hclk   clock to output  328.4 to 338.4  184.4 to 184.7
-rst_n            clk    setup            -360.2          -231.0
-hresetn          hclk   setup            -78.3           -55.0
+scan_in[14:0]    clk    setup            -240.2          -161.4
+scan_in[14:0]    clk    hold             339.4           212.2
+scan_in[15]      hclk   setup            -6.0            -10.1
+scan_in[15]      hclk   hold             64.9            33.8
+scan_out[14:0]   clk    clock to output  528.7 to 657.2  303.9 to 374.1
+scan_out[15]     hclk   clock to output  284.9 to 288.5  160.3 to 160.5
+rst_n            clk    setup            -335.0          -208.5
+hresetn          hclk   setup            -78.3           -54.3
 ===============  =====  ===============  ==============  ==============
 
 Each output has one clock-to-output table, built from its longest path, so
 a hold analysis on the model takes the longest path as well and is
 optimistic at the outputs. The chip must time hold at the outputs with the
 block's shortest clock-to-output, given in the next table in ps (with OCV,
-from the read-back of run r10's views), or flat.
+from the model read-back of run r14's views), or flat.
 
 ===================  =====  =====  =====
 Outputs              Clock  SS     FF
 ===================  =====  =====  =====
-ahb_hrdata[31:0]     hclk   300.5  164.4
-ahb_hreadyout        hclk   296.5  169.3
-ahb_hresp            hclk   338.7  187.7
-irq                  hclk   298.0  164.9
-res_data[63:0]       clk    529.6  313.6
-res_valid            clk    639.7  369.4
-scan_out[14:0]       clk    502.1  289.8
-scan_out[15]         hclk   282.9  159.8
+ahb_hrdata[31:0]     hclk   300.7  165.5
+ahb_hreadyout        hclk   290.3  161.0
+ahb_hresp            hclk   316.1  177.9
+irq                  hclk   278.9  154.5
+res_data[63:0]       clk    509.5  300.7
+res_valid            clk    630.4  365.8
+scan_out[14:0]       clk    491.7  284.7
+scan_out[15]         hclk   264.5  149.3
 ===================  =====  =====  =====
 
 make readback reads the hand-off set back as the chip would: the abstract
@@ -275,9 +280,9 @@ the models against the block's own at SS and FF, both without OCV, within
 5 ps plus 2%. Output hold is listed there as not judged, for the reason
 above.
 
-In the SS model the other input pins load their drivers with 10.7 to 14.9 fF,
-scan_en with 16.3 fF, scan_mode with 42.5 fF, clk with 23.1 fF and hclk with
-14.4 fF. Output transitions at 10 fF are at most 66 ps at SS and 31 ps at FF.
+In the SS model the other input pins load their drivers with 0.7 to 5.0 fF,
+scan_en with 1.1 fF, scan_mode with 34.4 fF, clk with 12.7 fF and hclk with
+4.4 fF. Output transitions at 10 fF are at most 66 ps at SS and 31 ps at FF.
 
 5 Power
 =======
@@ -285,9 +290,10 @@ scan_en with 16.3 fF, scan_mode with 42.5 fF, clk with 23.1 fF and hclk with
 5.1 Straps
 ----------
 
-The supply pins are the block's M9 straps, listed in the next table. They run
-north to south, 1.6 um wide, from y = 2.151 um to y = 120.159 um, and VDD
-and VSS alternate every 5 um.
+The supply pins are the block's M9 straps, listed in the next table as they
+stand in the final database of run r14, which has them where run r10 had them.
+They run north to south, 1.6 um wide, from y = 2.151 um to y = 120.159 um, and
+VDD and VSS alternate every 5 um.
 
 ====  ======  ==========================  ======  ======
 Net   Straps  Left edges (um)             Pitch   Width
@@ -307,9 +313,10 @@ north and south edges.
 5.2 IR drop
 -----------
 
-Sign-off found a worst static drop of 1.63% of the 0.7 V supply (11.4 mV) on
-VSS and 1.61% (11.3 mV) on VDD, both at spectrum banks near the north edge,
-at the full-load power of section 5.3. The sign-off configuration names no
+The IR figures of this section are those of run r10. Its sign-off found a
+worst static drop of 1.63% of the 0.7 V supply (11.4 mV) on VSS and 1.61%
+(11.3 mV) on VDD, both at spectrum banks near the north edge, at the
+full-load power of section 5.3. The sign-off configuration names no
 supply sources, so sign-off fed each net over its pins on M9. All 21 VDD and
 22 VSS straps were thus held at the ideal rail along their whole length. The
 figures are estimates, because they rest on the macro power of section 5.3.
@@ -324,10 +331,10 @@ length, and a strap fed from one end gives more drop inside the block.
 5.3 Power
 ---------
 
-The power of one copy at TT is given in the next table, in mW. Full load is
-the estimate window of the testbench workload (sign-off of r10), and idle is
-its window with the clocks running and the tap toggling at line rate but no
-estimate in progress (idle-ratio check of r10).
+The power of one copy at TT (run r10) is given in the next table, in mW.
+Full load is the estimate window of the testbench workload (sign-off of r10),
+and idle is its window with the clocks running and the tap toggling at line
+rate but no estimate in progress (idle-ratio check of r10).
 
 ============================================  =========  ======
 Part                                          Full load  Idle
@@ -348,10 +355,12 @@ load and 101.0 mW idle. No power was computed at SS or FF.
 6 Scan
 ======
 
-The block has 16 scan chains, given in the next table as the r10 scan-shift
-check found them on the routed netlist. Chain i runs from scan_in[i] to
-scan_out[i] and stays in one clock domain. The four reset synchronizer flops
-are not scan flops and are on no chain.
+The block has 16 scan chains, given in the next table as they were traced
+through the final database of run r14. The scan-shift check of run r14 was not
+read for these notes, and in run r10 it found the same lengths on the routed
+netlist. Chain i runs from scan_in[i] to scan_out[i] and stays in one clock
+domain. The four reset synchronizer flops are not scan flops and are on no
+chain.
 
 =======  =====  =====  =======
 Chain    Clock  Flops  Inverts
@@ -377,47 +386,53 @@ Scan shift follows the shift-mode constraints (constraints/shift.sdc):
    and changed only with the clocks stopped.
 
 In functional operation scan_en and scan_mode must be 0. In r10 sign-off the
-shift mode had +6,191 ps of setup slack at SS and +6.0 ps of hold slack at FF.
+shift mode had +6,191 ps of setup slack at SS and +6.0 ps of hold slack at FF
+(run r10). The shift mode of run r14 was not timed for these notes.
 
 7 Hold margin
 =============
 
-The worst hold slack inside the block in r10 sign-off is +6.0 ps at FF in
-both modes, from u_fft/load_start_reg to u_seq/loads[0]_reg. TT gives
-+22.7 ps and SS +35.6 ps.
+The worst hold slack of the block in run r14 is +6.1 ps at FF in the
+functional mode, from scan_in[10] to u_accum/beat_data[88]_reg. Between
+registers it is +8.4 ps at FF, from u_tone/g_lane[3].u_lane/xi_xi[13]_reg to
+u_fft/u_butterfly/g_multiply[2].u_cmul/imag_pair[23]_reg. TT gives +16.3 ps
+and SS +32.2 ps. They were measured with OpenSTA on the final database and
+SPEF under the functional constraints, in sessions that give exactly the
++6.0 ps of r10 sign-off on run r10's views.
 
 No flat timing of two copies has been run for this block. On this kit, flat
 timing with both copies has been seen 4 to 6 ps worse than the block alone,
-which would take most of the block's 6.0 ps. The chip must therefore either
+which would take most of the block's 6.1 ps. The chip must therefore either
 time the two copies flat, with the netlist and SPEF of the hand-off set and
 its own clock tree at the clock pins, or add hold margin of its own. It should
-rely on no more margin inside the block than the 6.0 ps.
+rely on no more margin inside the block than the 6.1 ps.
 
 The port slacks under the budgets of the interface specification are given
-in the next table, in ps. They were measured on the r10 database with the
-SPEF of the final views and the functional sign-off constraints. Where
-sign-off reports the same path (output setup at SS, output hold at FF) the
-figures agree.
+in the next table, in ps. They were measured on the r14 database with the
+SPEF of the final views and the functional sign-off constraints. On run r10
+the same sessions agreed with sign-off where it reports the same path
+(output setup at SS, output hold at FF), and on run r14 they were not
+compared with sign-off.
 
 ==========================  ========  =======  =======
 Ports                       Setup SS  Hold SS  Hold FF
 ==========================  ========  =======  =======
-tap_data[511:0]             209.7     44.2     13.2
-tap_valid                   242.8     103.4    26.4
-res_ready                   226.5     75.0     18.7
-res_valid, res_data[63:0]   207.2     129.6    70.5
-ahb_* inputs                749.6     55.0     19.5
-ahb_* outputs               591.1     164.1    80.5
-irq                         1172.3    165.7    81.0
-scan_in[14:0]               322.4     48.1     17.2
-scan_in[15]                 1537.8    63.7     38.7
-scan_out[14:0]              387.6     99.7     45.1
-scan_out[15]                1538.6    150.5    75.9
+tap_data[511:0]             192.5     35.6     10.9
+tap_valid                   252.0     101.2    27.2
+res_ready                   210.8     78.8     28.7
+res_valid, res_data[63:0]   200.1     122.7    64.9
+ahb_* inputs                747.5     50.2     19.6
+ahb_* outputs               572.8     158.8    78.4
+irq                         1194.4    147.5    71.9
+scan_in[14:0]               357.7     33.3     6.1
+scan_in[15]                 1536.6    63.3     37.3
+scan_out[14:0]              374.9     102.7    47.4
+scan_out[15]                1559.4    133.1    66.7
 ==========================  ========  =======  =======
 
-The tap has the least hold slack at the ports, 13.2 ps at FF with the minimum
-input delay of 0, so tap data must not change before the block's mean
-arrival of clk.
+scan_in[14:0] has the least hold slack at the ports, 6.1 ps at FF, and the
+tap follows with 10.9 ps. Both have a minimum input delay of 0, so tap data
+and scan_in must not change before the block's mean arrival of clk.
 
 8 Estimates
 ===========
@@ -429,7 +444,7 @@ timing of every path into or out of a macro and the minimum period at the
 macro clock pins rest on that view, as do the macro power and total power of
 section 5.3 and the IR drop of section 5.2, so all of these are estimates.
 
-No port arc of the timing models passes through a macro, because on the r10
+No port arc of the timing models passes through a macro, because on the r14
 netlist no port reaches a macro pin through combinational cells, and the
 insertion delays leave the macro clock pins out. The port figures of
 sections 3, 4 and 7 therefore rest on the standard cells alone. The kit has
@@ -464,5 +479,7 @@ need no script from the sign-off installation.
 
 The set is built from a clean checkout with make signoff, which builds every
 stage to the final views and runs sign-off and the own checks, followed by
-make handoff. Run r10 predates make handoff, so its views are those of make
-views and its constraints those of the constraints folder.
+make handoff. The figures of run r14 were taken from the final views of make
+views and the constraints folder, before its hand-off set was built. The
+output hold table used functional constraints written from those views by
+the hand-off constraint script, as make handoff writes them.

@@ -32,21 +32,21 @@ the launch clock arrival at FF (early, derated), slack is the endpoint's
 hold slack now, and the last column is that slack less the cell delay of
 the chain's hold buffers, an estimate of the slack without them.
 
-=================================  =======  =========  ===============  ==========  ==============
-Class                              Buffers  Endpoints  Skew mean (ps)   Slack mean  Without, mean
-=================================  =======  =========  ===============  ==========  ==============
-Scan shift, same unit gate           4,912      4,391              0.6        29.3            11.7
-Scan shift, across unit gates          991        330              4.8        29.5           -12.6
-Scan shift, from scan_in                54         15                -        26.0           -24.7
-Tap inputs (minimum delay 0)         1,463        513                -        32.6           -10.5
-AHB-Lite and res_ready inputs           55         30                -        35.4             6.9
-Register to register, clk            1,199      1,372      8.0 to 23.5   41.2, 57.5    21.4, 23.6
-Register to register, hclk              31         61              2.6        47.4            31.0
-Macro bank data, address, control      827        888      -1.4 to -8.9   45 to 59      3.0 to 8.9
-Macro bank mask                          4        320             -9.9       128.8           107.4
-Capture macro data and address         276        303            -25.3        31.3             8.9
-Crossings                                0          0                -           -               -
-=================================  =======  =========  ===============  ==========  ==============
+=================================  =======  =========  ==============  ============  =============
+Class                              Buffers  Endpoints  Skew mean (ps)  Slack mean    Without, mean
+=================================  =======  =========  ==============  ============  =============
+Scan shift, same unit gate         4,912    4,391      0.6             29.3          11.7
+Scan shift, across unit gates      991      330        4.8             29.5          -12.6
+Scan shift, from scan_in           54       15         -               26.0          -24.7
+Tap inputs (minimum delay 0)       1,463    513        -               32.6          -10.5
+AHB-Lite and res_ready inputs      55       30         -               35.4          6.9
+Register to register, clk          1,199    1,372      8.0 to 23.5     41.2 to 57.5  21.4 to 23.6
+Register to register, hclk         31       61         2.6             47.4          31.0
+Macro bank data, address, control  827      888        -8.9 to 3.5     45.6 to 93.1  3.0 to 54.9
+Macro bank mask                    4        320        -9.9            128.8         107.4
+Capture macro data and address     276      303        -25.3           31.3          8.9
+Crossings                          0        0          -               -             -
+=================================  =======  =========  ==============  ============  =============
 
 The scan shift class holds 5,957 buffers (61%). Its skew is about zero:
 the QN-to-SI connection of neighbouring flops is simply shorter than the

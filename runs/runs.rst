@@ -155,3 +155,36 @@ the run. Cells exclude taps, endcaps and fill.
      - 8,366
      - 62,365
      - r09_release.rst
+   * - r11
+     - 63d3f42
+     - 6_cts, 7_grt from r10's placement, macro clocks moved
+     - +19.0
+     - 0
+     - +20.1 SS, +15.1 FF
+     - 0
+     - not routed
+     - not kept
+     - 61,607
+     - r11_hold_buffers.rst
+   * - r12
+     - 0f2faec
+     - ECO round on r13's filled database
+     - +6.3
+     - 0
+     - +26.5 SS, +9.8 FF
+     - 0
+     - 0 router markers
+     - not kept
+     - not kept
+     - r12_eco_round.rst
+   * - r13
+     - e3cbb10
+     - whole flow and sign-off, clean checkout: clocks failed
+     - +15.5
+     - 0
+     - +26.7 SS, +6.3 FF
+     - 0
+     - 0 beyond stock rules
+     - 8,294
+     - 61,888
+     - r13_macro_clocks.rst
