@@ -14,14 +14,13 @@ tonopah_sre is the symbol-rate estimator of one optical carrier, delivered as
 a hard block of 220.158 x 122.310 um in ASAP7. The dual-carrier DSP places two
 copies, which are independent of each other (section 2.4).
 
-Every figure in these notes comes from run r14 at commit e99b0ac, except where
-it is marked (run r10). The port arcs were read from the run's SS and FF
-timing models, and the clock arrivals, port slacks and hold slacks were
-measured with OpenSTA on its final database and SPEF under the functional
-constraints, one corner a session. The sign-off report of run r14 was not read
-for these notes, so power, IR drop and the shift-mode slacks are those of run
-r10 at commit eab94cf, whose sign-off passed. No timing, IR or DRC analysis of
-two copies or of the chip has been run.
+Every figure in these notes comes from run r14 at commit e99b0ac, the
+release build, whose sign-off passed. The port arcs were read from the run's
+SS and FF timing models, and the clock arrivals, port slacks and hold slacks
+were measured with OpenSTA on its final database and SPEF under the
+functional constraints, one corner a session. Power, IR drop and the
+shift-mode slacks are those of its sign-off report. No timing, IR or DRC
+analysis of two copies or of the chip has been run.
 
 2 Placement
 ===========
@@ -313,8 +312,7 @@ north and south edges.
 5.2 IR drop
 -----------
 
-The IR figures of this section are those of run r10. Its sign-off found a
-worst static drop of 1.63% of the 0.7 V supply (11.4 mV) on VSS and 1.61%
+Sign-off of run r14 found a worst static drop of 1.63% of the 0.7 V supply (11.4 mV) on VSS and 1.61%
 (11.3 mV) on VDD, both at spectrum banks near the north edge, at the
 full-load power of section 5.3. The sign-off configuration names no
 supply sources, so sign-off fed each net over its pins on M9. All 21 VDD and
@@ -331,34 +329,33 @@ length, and a strap fed from one end gives more drop inside the block.
 5.3 Power
 ---------
 
-The power of one copy at TT (run r10) is given in the next table, in mW.
-Full load is the estimate window of the testbench workload (sign-off of r10),
-and idle is its window with the clocks running and the tap toggling at line
-rate but no estimate in progress (idle-ratio check of r10).
+The power of one copy at TT in run r14 is given in the next table, in mW.
+Full load is the estimate window of the testbench workload (sign-off), and
+idle is its window with the clocks running and the tap toggling at line
+rate but no estimate in progress (idle-ratio check).
 
 ============================================  =========  ======
 Part                                          Full load  Idle
 ============================================  =========  ======
-standard cells                                19.27      2.71
-macros, typical Liberty at the workload       76.26      1.80
+standard cells                                19.36      2.77
+macros, typical Liberty at the workload       76.26      1.81
 macros, the specification's IR figures        46.00      46.00
-total                                         141.53     50.51
+total                                         141.62     50.58
 ============================================  =========  ======
 
 The macro rows are estimates. Sign-off adds the specification's figures for
 IR analysis (5 mW per 64x256 macro, 3 mW per 128x64 macro) to each macro's
 Liberty power, so its power and IR figures took a 64x256 macro at 8.0 mW and
 a 128x64 macro at 8.85 mW, more than the specification's figures alone. The
-added 46 mW also stands in the idle column. Two copies draw 283.1 mW at full
-load and 101.0 mW idle. No power was computed at SS or FF.
+added 46 mW also stands in the idle column. Two copies draw 283.2 mW at full
+load and 101.2 mW idle. No power was computed at SS or FF.
 
 6 Scan
 ======
 
 The block has 16 scan chains, given in the next table as they were traced
-through the final database of run r14. The scan-shift check of run r14 was not
-read for these notes, and in run r10 it found the same lengths on the routed
-netlist. Chain i runs from scan_in[i] to scan_out[i] and stays in one clock
+through the final database of run r14. The scan-shift check of run r14
+flushed every chain of the routed netlist with these lengths. Chain i runs from scan_in[i] to scan_out[i] and stays in one clock
 domain. The four reset synchronizer flops are not scan flops and are on no
 chain.
 
@@ -385,9 +382,9 @@ Scan shift follows the shift-mode constraints (constraints/shift.sdc):
    hresetn drive the domain resets directly. They are held high during shift
    and changed only with the clocks stopped.
 
-In functional operation scan_en and scan_mode must be 0. In r10 sign-off the
-shift mode had +6,191 ps of setup slack at SS and +6.0 ps of hold slack at FF
-(run r10). The shift mode of run r14 was not timed for these notes.
+In functional operation scan_en and scan_mode must be 0. In r14 sign-off the
+shift mode had +6,172.8 ps of setup slack at SS and +6.1 ps of hold slack at
+FF.
 
 7 Hold margin
 =============
@@ -397,8 +394,8 @@ functional mode, from scan_in[10] to u_accum/beat_data[88]_reg. Between
 registers it is +8.4 ps at FF, from u_tone/g_lane[3].u_lane/xi_xi[13]_reg to
 u_fft/u_butterfly/g_multiply[2].u_cmul/imag_pair[23]_reg. TT gives +16.3 ps
 and SS +32.2 ps. They were measured with OpenSTA on the final database and
-SPEF under the functional constraints, in sessions that give exactly the
-+6.0 ps of r10 sign-off on run r10's views.
+SPEF under the functional constraints, and sign-off of r14 gives the same
++6.1 ps at FF, +16.3 ps at TT and +32.2 ps at SS.
 
 No flat timing of two copies has been run for this block. On this kit, flat
 timing with both copies has been seen 4 to 6 ps worse than the block alone,

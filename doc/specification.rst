@@ -500,6 +500,11 @@ the flow adds three steps after it:
 The port budgets then count from the register nearest the mean, and the
 trees' timing is repaired at SS and FF with the constraints read again.
 
+After routing, the ECO gives a faster flavour, which keeps the layout, to
+the buffer that drives a clock pin over 60 ps at SS, and to the clock
+buffer of a port register beyond 80% of its window, faster if late and
+slower if early (run records r10 and r13).
+
 10 Size
 =======
 

@@ -188,3 +188,14 @@ the run. Cells exclude taps, endcaps and fill.
      - 8,294
      - 61,888
      - r13_macro_clocks.rst
+   * - r14
+     - e99b0ac
+     - whole flow, sign-off and hand-off, clean checkout: release 1.0
+     - +7.7
+     - 0
+     - +32.2 SS, +6.1 FF
+     - 0
+     - 0 beyond stock rules
+     - 8,344
+     - 62,498
+     - r14_release.rst
