@@ -362,8 +362,142 @@ puts $handle "hold flavour swaps: [timing_swaps min]"
 # Hold can miss at SS too, where the tree's skew is widest (an SI pin at
 # -3.1 ps in r19)
 puts $handle "hold flavour swaps at SS: [timing_swaps min slow]"
+
+# A hold miss whose data cells have no slower flavour left (RVT already, as
+# on r20's u_seq/frame_pending_reg at +2.9 ps) takes a flavour swap on a
+# clock leaf: the buffer that drives the capturing register's clock pin
+# takes a faster flavour, or the one that drives the launching register's a
+# slower one. Leaves that clock a port register stay as the port swaps left
+# them, and a swap is undone unless it helps its own check and keeps setup,
+# hold at the other corner and the leaf's clock-pin slews within their
+# floors.
+proc clock_leaf {sta_inst} {
+  set inst [sta::sta_to_db_inst $sta_inst]
+  if {$inst eq "NULL" || $inst eq ""} {
+    return ""
+  }
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+proc leaf_slew_ok {driver} {
+  set limit [expr {$::env(ECO_CLOCK_SLEW_PS) * 1e-12}]
+  sta::worst_slack_cmd max
+  set net [get_nets -quiet [exact [[[$driver findITerm Y] getNet] getName]]]
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set vertex [lindex [$pin vertices] 0]
+    if {max([$vertex slew rise max], [$vertex slew fall max]) > $limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc leaf_clocks_port {driver} {
+  foreach iterm [[[$driver findITerm Y] getNet] getITerms] {
+    if {[dict exists $::ports [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc hold_clock_swaps {corner} {
+  set other_corner [dict get {fast slow slow fast} $corner]
+  set margin $::env(ECO_HOLD_MARGIN_PS)
+  set total 0
+  set undone 0
+  set tried [dict create]
+  for {set round 0} {$round < 4} {incr round} {
+    set worst [worst_ps $corner min]
+    if {$worst >= $margin} {
+      break
+    }
+    set setup_floor [expr {min([worst_ps slow max], $::env(ECO_SETUP_MARGIN_PS))}]
+    set hold_floor [expr {min([worst_ps $other_corner min], $margin)}]
+    set chosen {}
+    foreach path_end [find_timing_paths -path_delay min -corner $corner \
+                        -group_path_count 50 -endpoint_path_count 1 -sort_by_slack \
+                        -slack_max $margin] {
+      set path [$path_end path]
+      set end_pin [$path_end pin]
+      # The path's pins begin with its clock path: the launching register's
+      # pin is the first that carries no clock
+      set start_pin ""
+      foreach pin [$path pins] {
+        if {![sta::is_clock $pin]} {
+          set start_pin $pin
+          break
+        }
+      }
+      foreach {pin pick} [list $end_pin faster_cell $start_pin slower_cell] {
+        if {$pin eq "" || [$pin is_top_level_port]} {
+          continue
+        }
+        set driver [clock_leaf [$pin instance]]
+        if {$driver eq "" || [dict exists $tried [$driver getName]]} {
+          continue
+        }
+        dict set tried [$driver getName] 1
+        set next [$pick [[$driver getMaster] getName]]
+        if {[leaf_clocks_port $driver]} {
+          puts $::handle "    [$driver getName] left: it clocks a port register"
+        } elseif {$next eq ""} {
+          puts $::handle "    [$driver getName] left: no flavour left"
+        } else {
+          lappend chosen [list $driver $next]
+        }
+      }
+    }
+    puts $::handle [format "  clock hold round %d at %s: worst %.1f ps, %d leaves to try" \
+      $round $corner $worst [llength $chosen]]
+    set swapped 0
+    foreach entry $chosen {
+      lassign $entry driver next
+      set now [[$driver getMaster] getName]
+      set cell [get_cells [exact [$driver getName]]]
+      replace_cell $cell [slow_lib_cell $next]
+      set own [worst_ps $corner min]
+      if {$own <= $worst || [worst_ps slow max] < $setup_floor
+          || [worst_ps $other_corner min] < $hold_floor || ![leaf_slew_ok $driver]} {
+        replace_cell $cell [slow_lib_cell $now]
+        incr undone
+        continue
+      }
+      puts $::handle [format "    %s %s to %s: %.1f to %.1f ps" [$driver getName] $now $next $worst $own]
+      set worst $own
+      incr swapped
+      if {$worst >= $margin} {
+        break
+      }
+    }
+    incr total $swapped
+    if {!$swapped} {
+      break
+    }
+  }
+  puts $::handle "  clock hold at $corner: $total swaps kept, $undone undone"
+  return $total
+}
+
+foreach corner {fast slow} {
+  puts $handle "hold clock-leaf swaps at $corner: [hold_clock_swaps $corner]"
+}
+puts $handle [format "after swaps: setup at slow %.1f ps, hold at fast %.1f ps, hold at slow %.1f ps" \
+  [worst_ps slow max] [worst_ps fast min] [worst_ps slow min]]
 set before [violations]
-puts $handle "after swaps: [expr {[llength $before] ? [join $before {, }] : {none}}]"
+puts $handle "misses after swaps: [expr {[llength $before] ? [join $before {, }] : {none}}]"
 
 # Checks still under their ECO margins, which the repair round takes on
 proc short_of_margin {} {

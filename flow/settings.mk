@@ -158,9 +158,10 @@ export RCX_RULES             := $(PLATFORM_DIR)/rcx_patterns.rules
 
 # The ECO mends what is under these margins on extracted wires by flavour
 # swaps that keep every wire. Sign-off read hold 0.3 ps worse than the flow
-# in r07, so the margins are a few ps.
-export ECO_SETUP_MARGIN_PS   := 3
-export ECO_HOLD_MARGIN_PS    := 3
+# in r07 and equal to it in r20, so the margins sit a few ps above the
+# release targets (setup +7.7 ps at SS, hold +3 ps at FF).
+export ECO_SETUP_MARGIN_PS   := 10
+export ECO_HOLD_MARGIN_PS    := 4
 # Port registers beyond this share of their window take clock-buffer swaps
 export ECO_PORT_PCT          := 80
 # Clock pins over this slew at SS take a faster flavour of their buffer
