@@ -265,3 +265,14 @@ the run. Cells exclude taps, endcaps and fill.
      - 7,968
      - 56,726
      - r19_release.rst
+   * - r21
+     - 8b99683
+     - ECO, views, sign-off on r19's stages: margins 10 and 4 ps, clock-leaf swaps: SIGNOFF PASS
+     - +13.4
+     - 0
+     - +2.1 SS, +4.7 FF
+     - 0
+     - 0 beyond stock rules
+     - 7,968
+     - 56,726
+     - r21_eco_clock_leaves.rst
