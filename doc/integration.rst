@@ -14,13 +14,15 @@ tonopah_sre is the symbol-rate estimator of one optical carrier, delivered as
 a hard block of 220.158 x 122.310 um in ASAP7. The dual-carrier DSP places two
 copies, which are independent of each other (section 2.4).
 
-Every figure in these notes comes from run r20 at commit a3a550b (stages 0 to
-9 from run r19 at commit 517faab), the release build, whose sign-off passed.
-The port arcs were read from the run's SS and FF timing models, and the clock
-arrivals, port slacks and hold slacks were measured with OpenSTA on its final
-database and SPEF under the functional constraints, one corner a session.
-Power, IR drop and the shift-mode slacks are those of its sign-off report. No
-timing, IR or DRC analysis of two copies or of the chip has been run.
+Every figure in these notes comes from run r21 at commit 8b99683, the
+candidate for release 1.1, whose sign-off passed. It reused the stages of run
+r19 through fill (commit 517faab) and made the extraction, the ECO, the final
+views and sign-off. The port arcs were read from the run's SS and FF timing
+models, and the clock arrivals, port slacks and hold slacks were measured
+with OpenSTA on its final database and SPEF under the functional
+constraints, one corner a session. Power, IR drop and the shift-mode slacks
+are those of its sign-off report. No timing, IR or DRC analysis of two
+copies or of the chip has been run.
 
 2 Placement
 ===========
@@ -127,8 +129,8 @@ hclk   FF      BUFx4   97.7   89.5 to 103.5    97.7        91.1 to 103.5
 
 The rows without a driver start from an edge with no transition at the pin,
 as the timing models do. The BUFx4 rows use the sign-off constraints, which
-drive every port with BUFx4_ASAP7_75t_R. On run r20 their four means
-are exactly the clock arrivals that sign-off reported (489.9, 282.0, 175.6
+drive every port with BUFx4_ASAP7_75t_R. On run r21 their four means
+are exactly the clock arrivals that sign-off reported (489.9, 281.9, 175.6
 and 97.7 ps). The driver's delay and slew make the difference, 57.8 ps on
 clk at SS.
 
@@ -145,7 +147,7 @@ The port budgets of the interface specification (section 2) count from the
 mean clock arrival at the port registers. The constraints take as reference
 the register nearest the mean arrival over all registers of the clock, and
 sign-off holds every port register within 5% of the period of that mean
-(47 ps on clk, 125 ps on hclk). In run r20 the port registers lie -20.1 to
+(47 ps on clk, 125 ps on hclk). In run r21 the port registers lie -20.1 to
 +31.3 ps from it on clk and -7.5 to +11.9 ps on hclk at SS.
 
 The chip's clock tree must therefore balance each clock pin of the block as a
@@ -208,9 +210,9 @@ The tap and result port arcs are given in the next table.
 Ports            Clock  Arc              SS              FF
 ===============  =====  ===============  ==============  ==============
 tap_data[511:0]  clk    setup            -246.4          -168.2
-tap_data[511:0]  clk    hold             367.1           228.8
-tap_valid        clk    setup            -281.1          -189.6
-tap_valid        clk    hold             324.7           213.2
+tap_data[511:0]  clk    hold             366.2           224.9
+tap_valid        clk    setup            -281.2          -189.6
+tap_valid        clk    hold             324.8           213.2
 res_ready        clk    setup            -267.8          -186.9
 res_ready        clk    hold             314.7           213.1
 res_valid        clk    clock to output  686.9 to 689.6  402.9 to 404.9
@@ -248,7 +250,7 @@ scan_in[15]      hclk   setup            0.2             -6.5
 scan_in[15]      hclk   hold             59.8            30.6
 scan_out[14:0]   clk    clock to output  575.3 to 765.4  331.8 to 444.4
 scan_out[15]     hclk   clock to output  341.1 to 341.2  188.8 to 189.4
-rst_n            clk    setup            -353.7          -224.9
+rst_n            clk    setup            -353.8          -224.9
 hresetn          hclk   setup            -79.6           -55.5
 ===============  =====  ===============  ==============  ==============
 
@@ -256,7 +258,7 @@ Each output has one clock-to-output table, built from its longest path, so
 a hold analysis on the model takes the longest path as well and is
 optimistic at the outputs. The chip must time hold at the outputs with the
 block's shortest clock-to-output, given in the next table in ps (with OCV
-and without a port driver, on run r20's final views), or flat.
+and without a port driver, on run r21's final views), or flat.
 
 ===================  =====  =====  =====
 Outputs              Clock  SS     FF
@@ -290,7 +292,7 @@ scan_en with 10.0 fF, scan_mode with 30.0 fF, clk with 13.0 fF and hclk with
 ----------
 
 The supply pins are the block's M9 straps, listed in the next table as they
-stand in the final database of run r20, which has them where run r14 had them.
+stand in the final database of run r21, which has them where run r14 had them.
 They run north to south, 1.6 um wide, from y = 2.151 um to y = 120.159 um, and
 VDD and VSS alternate every 5 um.
 
@@ -312,7 +314,7 @@ north and south edges.
 5.2 IR drop
 -----------
 
-Sign-off of run r20 found a worst static drop of 1.63% of the 0.7 V supply
+Sign-off of run r21 found a worst static drop of 1.63% of the 0.7 V supply
 (11.4 mV) on VSS and 1.62% (11.3 mV) on VDD, both at spectrum banks near the
 north edge, at the full-load power of section 5.3. The sign-off configuration
 names no supply sources, so sign-off fed each net over its pins on M9. All 21
@@ -330,7 +332,7 @@ length, and a strap fed from one end gives more drop inside the block.
 5.3 Power
 ---------
 
-The power of one copy at TT in run r20 is given in the next table, in mW.
+The power of one copy at TT in run r21 is given in the next table, in mW.
 Full load is the estimate window of the testbench workload (sign-off), and
 idle is its window with the clocks running and the tap toggling at line
 rate but no estimate in progress (idle-ratio check).
@@ -355,7 +357,7 @@ load and 100.9 mW idle. No power was computed at SS or FF.
 ======
 
 The block has 16 scan chains, given in the next table as they were traced
-through the final database of run r20. The scan-shift check of run r20
+through the final database of run r21. The scan-shift check of run r21
 flushed every chain of the routed netlist with these lengths. Chain i runs
 from scan_in[i] to scan_out[i] and stays in one clock domain. Within a domain
 the flops are ordered by unit clock gate before the chains are cut, as the
@@ -385,59 +387,64 @@ Scan shift follows the shift-mode constraints (constraints/shift.sdc):
    hresetn drive the domain resets directly. They are held high during shift
    and changed only with the clocks stopped.
 
-In functional operation scan_en and scan_mode must be 0. In run r20 sign-off
-the shift mode had +6,194.7 ps of setup slack at SS and +2.9 ps of hold slack
+In functional operation scan_en and scan_mode must be 0. In run r21 sign-off
+the shift mode had +6,194.7 ps of setup slack at SS and +4.7 ps of hold slack
 at FF.
 
 7 Hold margin
 =============
 
-The worst hold slack of the block in run r20 is +2.9 ps at FF in the
-functional mode, between registers, from u_capture/snap_done_reg to
-u_seq/frame_pending_reg. TT gives +6.4 ps and SS +4.0 ps, both from
-scan_in[4] to u_window/row_back1[106]_reg, and between registers +13.3 ps
-at TT and +23.4 ps at SS. They were measured with OpenSTA on the final
-database and SPEF under the functional constraints, and sign-off of run r20
-gives the same +2.9 ps at FF, +6.4 ps at TT and +4.0 ps at SS.
+The worst hold slack between registers in run r21 is +4.7 ps at FF in the
+functional mode, from u_capture/snap_done_reg to u_seq/frame_pending_reg,
+and no other path at FF has less. TT gives +8.0 ps and SS +2.1 ps, and
+between registers +14.8 ps at TT and +23.4 ps at SS. The worst hold path at
+SS runs from the input port scan_in[4] into u_window/row_back1[106]_reg, and
+so does the worst at TT. The slacks were measured with OpenSTA on the final
+database and SPEF under the functional constraints, and sign-off of run r21
+gives the same +4.7 ps at FF, +8.0 ps at TT and +2.1 ps at SS.
 
-Detailed routing repeats on one machine but not across machines. A rebuild of release 1.0 on another machine of the
-same kind gave FF hold +4.0 ps against the +6.1 ps of run r14, that is
-2.1 ps less. The chip should therefore rely on no more hold margin inside
-the block than the +2.9 ps of run r20 less 2.1 ps, that is 0.8 ps.
+Detailed routing does not repeat exactly, even on one machine with the same
+global route. A rebuild of release 1.0 on another machine of the same kind
+gave FF hold +4.0 ps against the +6.1 ps of run r14, that is 2.1 ps less. The chip should
+therefore rely on no more hold margin inside the block than the +4.7 ps of
+run r21 less 2.1 ps, that is 2.6 ps.
 
 No flat timing of two copies has been run for this block. On this kit, flat
 timing with both copies has been seen 4 to 6 ps worse than the block alone,
-which is more than the block's whole margin. The chip must therefore either
-time the two copies flat, with the netlist and SPEF of the hand-off set and
-its own clock tree at the clock pins, or add hold margin of its own.
+which is more than those 2.6 ps and can exceed the block's whole +4.7 ps.
+The chip must therefore either time the two copies flat, with the netlist
+and SPEF of the hand-off set and its own clock tree at the clock pins, or add
+hold margin of its own.
 
 The port slacks under the budgets of the interface specification are given
-in the next table, in ps. They were measured on the run r20 database with the
+in the next table, in ps. They were measured on the run r21 database with the
 SPEF of the final views and the functional sign-off constraints. On run r10
 the same sessions agreed with sign-off where it reports the same path
-(output setup at SS, output hold at FF), and on run r20 they were not
+(output setup at SS, output hold at FF), and on run r21 they were not
 compared with sign-off.
 
 ==========================  ========  =======  =======
 Ports                       Setup SS  Hold SS  Hold FF
 ==========================  ========  =======  =======
-tap_data[511:0]             243.1     27.1     3.4
-tap_valid                   284.4     62.4     14.2
-res_ready                   219.0     71.5     13.6
-res_valid, res_data[63:0]   195.2     127.5    67.5
+tap_data[511:0]             241.2     25.2     7.5
+tap_valid                   282.5     60.4     14.2
+res_ready                   217.1     69.6     13.6
+res_valid, res_data[63:0]   197.2     129.4    67.5
 ahb_* inputs                757.4     40.1     11.9
 ahb_* outputs               594.7     168.1    81.3
 irq                         1183.4    157.5    77.3
-scan_in[14:0]               359.9     4.0      4.9
+scan_in[14:0]               358.0     2.1      4.9
 scan_in[15]                 1529.7    69.0     40.8
-scan_out[14:0]              286.7     117.4    55.9
+scan_out[14:0]              288.6     119.3    55.9
 scan_out[15]                1504.8    182.9    92.5
 ==========================  ========  =======  =======
 
-The tap has the least hold slack at the ports, 3.4 ps at FF, and
-scan_in[14:0] follows with 4.0 ps at SS and 4.9 ps at FF. Both have a minimum
+scan_in[14:0] has the least hold slack at the ports, 2.1 ps at SS and
+4.9 ps at FF, and the tap follows with 7.5 ps at FF. Both have a minimum
 input delay of 0, so tap data and scan_in must not change before the block's
-mean arrival of clk.
+mean arrival of clk. The 2.1 ps of scan_in at SS is no more than the spread
+between machines, so the chip should hold scan_in[14:0] until some time
+after that arrival, or time those paths flat.
 
 8 Estimates
 ===========
@@ -451,7 +458,7 @@ section 5.3 and the IR drop of section 5.2, so all of these are estimates.
 
 On the run r14 netlist no port reached a macro pin through combinational
 cells, so no port arc of the timing models passed through a macro. This was
-not checked again on run r20. The insertion delays leave the macro clock
+not checked again on run r21. The insertion delays leave the macro clock
 pins out, and the port figures of sections 3, 4 and 7 are expected to rest
 on the standard cells alone. The kit has
 no layout for the macros either, so their cells are empty in the GDS.
@@ -485,7 +492,7 @@ need no script from the sign-off installation.
 
 The set is built from a clean checkout with make signoff, which builds every
 stage to the final views and runs sign-off and the own checks, followed by
-make handoff. The figures of run r20 were measured on its final views and
+make handoff. The figures of run r21 were measured on its final views and
 its hand-off set, with the functional constraints of the constraints folder.
 The rows without a driver and the output hold table used those constraints
 less the port drivers.

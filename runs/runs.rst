@@ -276,3 +276,14 @@ the run. Cells exclude taps, endcaps and fill.
      - 7,968
      - 56,726
      - r21_eco_clock_leaves.rst
+   * - r22
+     - 8b99683
+     - whole flow, clean checkout: detailed route stuck on one M6 short at bank 4
+     - not routed
+     - not reached
+     - not reached
+     - 0
+     - 1 router marker
+     - not reached
+     - not reached
+     - r22_release.rst

@@ -13,45 +13,43 @@ b1005bc.
 
 ![routed tonopah_sre](runs/layout.png)
 
-The picture is the routed design of run r20, with the 14
+The picture is the routed design of runs r20 and r21, with the 14
 macros in dark grey: capture memories in the south corners, FFT banks in
 two stacks in the middle band and the spectrum banks in trial pairs along
 the north edge.
 
 ## Status
 
-Release 1.1 passes sign-off but is not yet released. Run r20 is `make
-signoff SIGNOFF_FLAGS=--record` at commit a3a550b in the clone of run r19
-beside the working checkout: make's content stamps found the stages
-through detailed routing unchanged since r19 (commit 517faab, from an empty
-build folder), and ran fill, the ECO, the final views, sign-off with the
-locked limits compared and the own checks. Its sign-off printed:
+Release 1.1 passes sign-off but is not yet released. Its candidate is run
+r21: `make signoff` at commit 8b99683 in the clone of run r19 beside the
+working checkout. Make's content stamps found the stages through fill
+unchanged since r19 (commit 517faab, from an empty build folder), and ran
+the extraction, the ECO, the final views, sign-off with the locked limits
+compared and the own checks. Its sign-off printed:
 
-    SIGNOFF PASS tonopah_sre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tonopah_sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-and its figures were committed as `runs/signoff.csv` in commit 9edb342.
-In the same clone at that commit, `make handoff` and `make readback`
-(PASS) followed; the release run was not made.
+In the same clone, `make handoff` and `make readback` (PASS) followed. The
+figures below come from r21, and the recorded figures in `runs/signoff.csv`
+are those of r20 (commit 9edb342), which r21 met within their tolerances.
 
-Three items keep it from release 1.1:
+The release run was made and failed. Run r22 is `make signoff
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 8b99683 from an empty
+build folder. Its stages through global route gave reports identical to
+r19's, with identical routing guides and placement, but detailed routing
+departed from r19's at track assignment. One short on M6 at the pin edge
+of spectrum bank 4 stayed from the 20th iteration to the 57th, and the run
+was stopped after 3 h 39 min of detailed routing (run record r22).
+So release 1.1 still waits for a release run whose detailed route
+converges, and for `signoff run signoff/tonopah_sre.toml --release` on it.
+The route's convergence at bank 4 and the port reference of the ECO's
+timing stay open with the other known weaknesses below.
 
-- The release is to be made from an empty build folder in one run of one
-  commit. r20 reused r19's stages 0 to 9, whose inputs are unchanged, and
-  stages repeat exactly on one machine (see Repeatability), but that run
-  has not been made.
-- Setup at SS is +5.5 ps in func, against r14's +7.7 ps, which release 1.1
-  was to keep. The path is r14's (the window unit's pair_group fanout,
-  launched 72 ps after its capture clock), and the difference lies within
-  the spread seen between machines for one commit.
-- Hold at FF is +2.9 ps in both modes, against a target of +3 ps. The ECO
-  stopped its hold swaps at +2.9 ps, under its 3 ps margin, because its
-  repair round is off (run record r19).
-
-None of the three is a limit of the specification, so sign-off passes and
-`signoff/pending` stays empty; the release run (`signoff run
-signoff/tonopah_sre.toml --release` on a clean build) waits for the first
-item. The RTL, the outline and the macro placement are those of release
-1.0.
+Against release 1.0, r21 meets every target of release 1.1: 3,899 hold
+buffers against 10,000, setup +13.4 ps at SS against +7.7 ps, and hold
++4.7 ps at FF against the +3 ps asked. None of the open items is a limit
+of the specification, so `signoff/pending` stays empty. The RTL, the
+outline and the macro placement are those of release 1.0.
 
 The RTL was frozen at commit e38f81b. It has changed once since, in commit
 e3cbb10, for a failing bench check written from the interface
@@ -93,24 +91,33 @@ RTL, with these changes to the flow:
 - A placement keep-out of 1.08 um behind the row endcaps along each
   macro's pin edge (`MACRO_PIN_KEEPOUT`), filled like every row after
   routing.
+- The ECO's swap margins are 10 ps for setup and 4 ps for hold (both were
+  3 ps), and a hold miss whose data cells have no slower flavour left takes
+  a flavour swap on a clock leaf: a faster buffer on the capturing
+  register's leaf or a slower one on the launching register's, each undone
+  unless it helps and keeps setup, the other corner's hold and the leaf's
+  clock-pin slews within their floors (run record r21). Swaps keep every
+  wire.
 
-The next table compares release 1.0's run r14 with r19 and r20, the runs
-of the release 1.1 candidate.
+The next table compares release 1.0's run r14 with r19, r20 and r21, the
+runs of the release 1.1 candidate (r19 routed it, r20 and r21 ran the ECO
+and sign-off on r19's route).
 
-| Figure | r14, release 1.0 | r19 and r20, release 1.1 |
-|---|---|---|
-| Hold buffers (`flow/hold_classes.tcl`) | 10,000 | 3,899 |
-| Standard cells as routed | 62,498 | 56,726 |
-| Standard-cell area, utilization | 8,344.1 um2, 58.76% | 7,967.7 um2, 57.29% |
-| Setup WNS at SS, func | +7.7 ps | +5.5 ps |
-| Hold WNS at FF, both modes | +6.1 ps | +2.9 ps |
-| Hold WNS at TT and SS | +16.3 ps and +32.2 ps | +6.4 ps and +4.0 ps |
-| Port registers from the mean, SS | +36.3 ps on clk, +13.1 ps on hclk | +31.3 ps on clk, +11.9 ps on hclk |
-| Clock-pin slew at TT | 47.9 ps | 41.7 ps |
-| Static IR drop, power at full load | 1.63%, 141.6 mW | 1.63%, 141.2 mW |
-| Standard-cell power at TT, full load and idle | 19.358 and 2.774 mW, ratio 14.33% | 18.918 and 2.622 mW, ratio 13.86% |
-| Global route | 1,594 s, one repair round | 755 s, three repair rounds |
-| Detailed route | 35 iterations, 87 min | 25 iterations, 95 min on a loaded machine |
+| Figure | r14, release 1.0 | r20 | r21, release 1.1 candidate |
+|---|---|---|---|
+| Hold buffers (`flow/hold_classes.tcl`) | 10,000 | 3,899 | 3,899 |
+| Standard cells as routed | 62,498 | 56,726 | 56,726 |
+| Standard-cell area, utilization | 8,344.1 um2, 58.76% | 7,967.7 um2, 57.29% | 7,967.7 um2, 57.29% |
+| Setup WNS at SS, func | +7.7 ps | +5.5 ps | +13.4 ps |
+| Hold WNS at FF, both modes | +6.1 ps | +2.9 ps | +4.7 ps |
+| Hold WNS at TT and SS | +16.3 ps and +32.2 ps | +6.4 ps and +4.0 ps | +8.0 ps and +2.1 ps |
+| Port registers from the mean, SS | +36.3 ps on clk, +13.1 ps on hclk | +31.3 ps on clk, +11.9 ps on hclk | +31.3 ps on clk, +11.9 ps on hclk |
+| Clock-pin slew at TT | 47.9 ps | 41.7 ps | 41.7 ps |
+| SLVT share | 4.44% | 6.56% | 6.57% |
+| Static IR drop, power at full load | 1.63%, 141.6 mW | 1.63%, 141.2 mW | 1.63%, 141.2 mW |
+| Standard-cell power at TT, full load and idle | 19.358 and 2.774 mW, ratio 14.33% | 18.918 and 2.622 mW, ratio 13.86% | 18.921 and 2.625 mW, ratio 13.87% |
+| Global route | 1,594 s, one repair round | 755 s, three repair rounds (r19) | same |
+| Detailed route | 35 iterations, 87 min | 25 iterations, 95 min on a loaded machine (r19) | same |
 
 The idle-to-full ratio fell although the removed buffers lay mostly on
 functional and scan paths. Full-load standard-cell power fell by 0.44 mW
@@ -121,44 +128,44 @@ launching flops, which are mostly quiet in the idle window.
 
 ## Targets and results
 
-Unless a row names another, the figures come from run r20 (commit a3a550b
-on r19's stages through detailed routing, commit 517faab). Timing is
+Unless a row names another, the figures come from run r21 (commit 8b99683
+on r19's stages through fill, commit 517faab). Timing is
 sign-off's, on its own extraction, at SS (0.63 V, 100 C) for setup and at
 SS, TT and FF for hold, with 5% OCV, 10% on the macros and 28 ps
 uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame period at LANES = 4 | at most 830 cycles | 813 | r20 bench workload |
-| Snapshot period, two frames and four trials | at most 6,640 cycles | 6,504 | r20 bench workload |
+| Frame period at LANES = 4 | at most 830 cycles | 813 | r21 bench workload |
+| Snapshot period, two frames and four trials | at most 6,640 cycles | 6,504 | r21 bench workload |
 | Placed timing for the trial netlist | WNS of -47 ps or better | +10.4 ps | r03, de6c7af |
-| Setup at SS | WNS >= 0 | +5.5 ps func, +6,194.7 ps shift, TNS 0 | r20 sign-off |
-| Hold at SS, TT and FF | WNS >= 0 | +2.9 ps worst (FF), both modes, TNS 0; +6.4 ps TT, +4.0 ps SS | r20 sign-off |
-| Port registers within 5% of the mean arrival | 47 ps on clk, 125 ps on hclk | up to +31.3 ps on clk, +11.9 ps on hclk (SS) | r20 sign-off |
-| Clock pin slew at TT | 60 ps | 41.7 ps | r20 sign-off |
-| Signal slew and capacitance | Liberty limits (320 ps) | no pin over | r20 sign-off |
+| Setup at SS | WNS >= 0 | +13.4 ps func, +6,194.7 ps shift, TNS 0 | r21 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | +2.1 ps worst (SS), both modes, TNS 0; +8.0 ps TT, +4.7 ps FF | r21 sign-off |
+| Port registers within 5% of the mean arrival | 47 ps on clk, 125 ps on hclk | up to +31.3 ps on clk, +11.9 ps on hclk (SS) | r21 sign-off |
+| Clock pin slew at TT | 60 ps | 41.7 ps | r21 sign-off |
+| Signal slew and capacitance | Liberty limits (320 ps) | no pin over | r21 sign-off |
 | Global-route overflow, router markers | 0 | 0 and 0 | r19 |
-| DRC beyond a stock block, LVS | none | none; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | r20 sign-off |
-| Standard cells | about 48,000 | 47,379 synthesized, 56,726 routed (7,967.7 um2) | r20 sign-off |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS) | r20 sign-off |
-| Power, full-load window at TT | none set | 141.2 mW, of it 122.3 mW in the macros (estimate) | r20 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | r20 sign-off |
-| Coverage | 90% of lines and branches | 100% of 1,480 lines and 848 branches | r20 sign-off |
-| Macros | 14 (6,480 um2 at least) | 14, 6,483 um2 | r20 |
-| Outline | 1.8:1 at 53% starting utilization, 26,927 to 26,928 um2 | 220.158 x 122.310 um (26,927.5 um2), 1.800, 53% on the scan netlist | r20 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (the release run is not yet made) | r20 |
+| DRC beyond a stock block, LVS | none | none; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | r21 sign-off |
+| Standard cells | about 48,000 | 47,379 synthesized, 56,726 routed (7,967.7 um2) | r21 sign-off |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS) | r21 sign-off |
+| Power, full-load window at TT | none set | 141.2 mW, of it 122.3 mW in the macros (estimate) | r21 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | r21 sign-off |
+| Coverage | 90% of lines and branches | 100% of 1,480 lines and 848 branches | r21 sign-off |
+| Macros | 14 (6,480 um2 at least) | 14, 6,483 um2 | r21 |
+| Outline | 1.8:1 at 53% starting utilization, 26,927 to 26,928 um2 | 220.158 x 122.310 um (26,927.5 um2), 1.800, 53% on the scan netlist | r21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (the release run r22 failed in detailed routing) | r21 |
 
 ## Own checks
 
 `make signoff` runs sign-off and then the project's own checks
 (`flow/checks.mk`) on the final views, and fails if either fails.
 
-| Check | Target | Result in r20 |
+| Check | Target | Result in r21 |
 |---|---|---|
 | Scan shift of the routed netlist (`flow/checks/scan_shift.py`) | every chain flushes | PASS, 16 chains (15 on clk of 479 or 480 flops, one on hclk of 289) |
 | Four-state simulation (`flow/checks/xprop.py`) | no control output unknown after reset | PASS |
-| Idle-to-full standard-cell power (`flow/checks/power_ratio.py`), from sign-off's power runs over the workload's two windows | at most 15% | PASS, 13.86% (2.622 of 18.918 mW) |
-| Approved-list audit (`flow/audit_cells.py`) | no instance off the list; SLVT at most 25% | PASS, no cell off the list, 6.56% SLVT of 56,726 cells |
+| Idle-to-full standard-cell power (`flow/checks/power_ratio.py`), from sign-off's power runs over the workload's two windows | at most 15% | PASS, 13.87% (2.625 of 18.921 mW) |
+| Approved-list audit (`flow/audit_cells.py`) | no instance off the list; SLVT at most 25% | PASS, no cell off the list, 6.57% SLVT of 56,726 cells |
 | Floorplan and scan targets (`flow/check_targets.py`) | 53% starting utilization on the scan netlist, 1.8:1, macros, pins, chains | PASS |
 | Read-back of the hand-off set (`flow/checks/readback.py`) | every view loads and agrees with the block | PASS, after `make handoff` |
 
@@ -171,7 +178,7 @@ Each of these scripts has tests that feed it a bad input and see it fail
 `make handoff` collects the hand-off set in `build/handoff/` from the final
 views and the own checks' reports, with `MANIFEST.txt` listing each file's
 size and SHA-256 and the commit it was built from. `make readback` then
-reads each view back as the chip would. The set of r20:
+reads each view back as the chip would. The set of r21:
 
 | File | Contents |
 |---|---|
@@ -181,11 +188,11 @@ reads each view back as the chip would. The set of r20:
 | `tonopah_sre.v` | scan-inserted netlist without fill and taps |
 | `tonopah_sre.spef` | parasitics of the routed block (one rule set serves SS and FF) |
 | `tonopah_sre_func.sdc`, `tonopah_sre_shift.sdc` | constraints of each mode, standing alone |
-| `tonopah_sre_audit.txt` | approved-list audit: every cell with its count, none off the list, SLVT 6.56% |
-| `tonopah_sre_power.txt` | idle-to-full ratio of standard-cell power, 13.86% (2.622 of 18.918 mW), with both windows |
+| `tonopah_sre_audit.txt` | approved-list audit: every cell with its count, none off the list, SLVT 6.57% |
+| `tonopah_sre_power.txt` | idle-to-full ratio of standard-cell power, 13.87% (2.625 of 18.921 mW), with both windows |
 | `MANIFEST.txt` | size and SHA-256 of each file, and the commit of the build |
 
-The read-back of r20's set passed: the abstract against the database, the
+The read-back of r21's set passed: the abstract against the database, the
 netlist linked with the kit and the macros (56,740 instances, 712 ports),
 both constraint files in a plain OpenSTA session, and 1,372 port arcs a
 corner on the models against the block's own port timing without OCV,
@@ -203,20 +210,29 @@ margin and what rests on estimates.
 
 The flow pins its thread counts (`THREADS` 4, `ROUTE_THREADS` 8), and
 each stage reads only committed files and the kit. Synthesis, placement,
-the clock trees and global route repeat exactly: release 1.1's run r19
-gave stage reports identical to those of its trial r18 through global
-route, and a rebuild of release 1.0 on another machine of the same kind
-gave global-route figures identical to r14's. Detailed routing repeats on
-one machine (run record r16: r14's global-route database routed again here
-gave the same markers and wire length, layer by layer, for three
-iterations, under a different load) but not across machines. The rebuild
-of release 1.0 on another machine cleared its markers after 13 iterations
-instead of 35, and its sign-off then read setup +11.7 ps at SS instead of
-+7.7, FF hold +4.0 ps instead of +6.1 and TT hold +14.1 ps instead of
-+16.3. So every figure after global route has a spread between machines,
-about 4 ps of setup and 2 ps of hold for the same commit, and route times
-vary with the machine's speed. The integration notes give the chip team
-the hold margin less that spread.
+the clock trees and global route repeat exactly: the release run r22, from
+an empty folder, gave stage reports identical to r19's through global
+route, with identical routing guides and instance placements, and a
+rebuild of release 1.0 on another machine of the same kind gave
+global-route figures identical to r14's.
+
+Detailed routing does not repeat, even on one machine. r22 and r19 read
+the same guides and found the same pin access, and the first pass of track
+assignment placed the same number of wires. The second pass, which runs on
+several threads, placed 24,933 vertical and 50,706 horizontal wires in r22
+against 24,944 and 50,808 in r19, and from there the routes differ: r19
+cleared its markers after 25 iterations, while r22 kept one short from
+the 20th iteration to the 57th and was stopped. An
+earlier rerun of r14's global-route database (run record r16) had matched
+r14 for three iterations, which was the luck of the threads, not a
+guarantee. The rebuild of release 1.0 on another machine cleared its
+markers after 13 iterations instead of 35, and its sign-off then read
+setup +11.7 ps at SS instead of +7.7, FF hold +4.0 ps instead of +6.1 and
+TT hold +14.1 ps instead of +16.3. So every figure after global route has
+a spread between runs of one commit, about 4 ps of setup and 2 ps of hold
+as seen so far, and the route may need many more iterations or fail to
+converge. The integration notes give the chip team the hold margin less
+that spread.
 
 ## Known weaknesses
 
@@ -252,21 +268,34 @@ the hold margin less that spread.
   changed in flavour. The cause of that stop is not known; a new cell
   legalized beside the cell on which an access class is computed is the
   likely one. The round is off, so the ECO mends only by flavour swaps,
-  and FF hold ends at +2.9 ps. Routing only the changed nets against the
-  others held as special wires, in a session of its own, was not tried.
-- Detailed routing repeats on one machine only, and its figures spread
-  between machines by about 4 ps of setup and 2 ps of hold.
-- Detailed routing still spends most of its iterations at the pin edge of
-  spectrum bank 4 (r14: 35 iterations, r19: 25). The pin-edge keep-outs
-  did not reach the cause: the last markers lie on M6 and M4 over the
-  macro's own edge, where the input nets that bank 4 shares with banks 2,
-  3, 5 and 6 (52 of 146 on r14's database) climb from the pins to cross
-  the macro (run record r19).
-  Giving each bank its own driver in its channel was not tried.
-- Margins are thin: setup +5.5 ps at SS, hold +2.9 ps at FF, +4.0 ps at
-  SS and +6.4 ps at TT. Twelve clock pins stay over the ECO's 60 ps at SS,
-  behind buffers without a faster flavour, though the worst at TT, where
-  the limit of 60 ps applies, is 41.7 ps.
+  of data cells and of clock leaves (run record r21). Routing only the
+  changed nets against the others held as special wires, in a session of
+  its own, was not tried.
+- Detailed routing does not repeat, even on one machine, and its figures
+  spread between runs of one commit by about 4 ps of setup and 2 ps of
+  hold (see Repeatability).
+- Detailed routing spends most of its iterations on M6 at the pin edge of
+  spectrum bank 4 (r14: 35 iterations, r19: 25), and in the release run
+  r22 one short there outlasted 57 iterations. The pin-edge keep-outs did
+  not reach the cause. Bank 4 is
+  mirrored, so its pins face east, and the nets it shares with bank 2 (and
+  bank 5's with bank 3) must cross it on M6, the only horizontal layer over
+  the bank row. On r19's route, 113 nets run on M6 within 1.1 um of bank
+  4's pin edge between y = 96 and 104 um, where the via stacks down to
+  the M4 pins also stand (run record r22). The bank orientations are
+  fixed with the floorplan. A driver for each bank in the bank's own
+  channel would keep the crossings but move their via stacks off the pin
+  edge, and it was not tried.
+- Margins are thin: hold +2.1 ps at SS, +4.7 ps at FF and +8.0 ps at TT,
+  setup +13.4 ps at SS. The worst SS hold is the input port scan_in[4]
+  into u_window/row_back1[106]_reg. The port budgets count from the
+  register nearest the mean clock arrival, and the ECO's clock-leaf swaps
+  moved that register (u_fft/points[69]_reg in r20,
+  u_peak/u_divider/remainder[1]_reg in r21), while the ECO times port
+  paths with the reference it read before its swaps. It read +4.1 ps at
+  SS where sign-off read +2.1 ps (run record r21). Twelve clock pins stay
+  over the ECO's 60 ps at SS, behind buffers without a faster flavour,
+  though the worst at TT, where the limit of 60 ps applies, is 41.7 ps.
 - The scan chains carry a third more wire (21,733 um against 16,390 um),
   the price of ordering them by clock gate.
 - The tree builder places no dummy loads with two corners loaded (CTS-0118),
