@@ -494,6 +494,18 @@ proc hold_clock_swaps {corner} {
 foreach corner {fast slow} {
   puts $handle "hold clock-leaf swaps at $corner: [hold_clock_swaps $corner]"
 }
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which the clock-leaf swaps can move (r21: the ECO read SS hold +4.1 ps on
+# scan_in[4] against the budgets it had read before its swaps, sign-off
+# +2.1 ps). So the constraints are read again and the hold swaps run once
+# more against the new budgets.
+read_sdc $::env(FLOW_SDC)
+set_max_fanout $::env(MAX_FANOUT) [current_design]
+puts $handle [format "constraints read again: hold at fast %.1f ps, hold at slow %.1f ps" \
+  [worst_ps fast min] [worst_ps slow min]]
+puts $handle "hold flavour swaps after: [timing_swaps min]"
+puts $handle "hold flavour swaps at SS after: [timing_swaps min slow]"
 puts $handle [format "after swaps: setup at slow %.1f ps, hold at fast %.1f ps, hold at slow %.1f ps" \
   [worst_ps slow max] [worst_ps fast min] [worst_ps slow min]]
 set before [violations]

@@ -21,19 +21,54 @@ set_routing_layers \
   -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set drc_report [file join $report_dir 8_route_drc.rpt]
+set route_start [clock seconds]
 detailed_route \
   -output_drc $drc_report \
   -drc_report_iter_step 10 \
+  -droute_end_iter $::env(ROUTE_END_ITER) \
   -verbose 1
+
+# ----------------------------------------------------------------------------
+# Route again the nets of markers left at the last iteration
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] route_repair.tcl]
+
+set summary [open [file join $report_dir 8_route_repair.txt] w]
+set markers [read_markers $drc_report]
+puts $summary "detailed route: [llength $markers] markers after iteration\
+  $::env(ROUTE_END_ITER) at most, [expr {([clock seconds] - $route_start) / 60}] min"
+set round 0
+while {[llength $markers] > 0 && $round < $::env(ROUTE_REPAIR_ROUNDS)} {
+  incr round
+  set halo [expr {$round * $::env(ROUTE_REPAIR_HALO_UM)}]
+  foreach marker $markers {
+    puts $summary "  marker: $marker"
+  }
+  set nets [marker_nets $markers $halo]
+  set destroyed [destroy_wires $nets]
+  puts $summary "round $round: [dict size $nets] nets within $halo um of a marker,\
+    $destroyed wires destroyed"
+  flush $summary
+  set round_start [clock seconds]
+  set drc_report [file join $report_dir 8_route_drc_round$round.rpt]
+  detailed_route \
+    -output_drc $drc_report \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
+    -verbose 1
+  set markers [read_markers $drc_report]
+  puts $summary "round $round: [llength $markers] markers,\
+    [expr {([clock seconds] - $round_start) / 60}] min"
+  flush $summary
+}
+close $summary
+puts [exec cat [file join $report_dir 8_route_repair.txt]]
 
 # ----------------------------------------------------------------------------
 # Router check
 # ----------------------------------------------------------------------------
 
-if {![file exists $drc_report]} {
-  error "the router wrote no report $drc_report"
-}
-set markers [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
+set markers [llength $markers]
 check_antennas -report_file [file join $report_dir 8_route_antennas.rpt]
 
 # A routed database with markers is kept under another name for inspection

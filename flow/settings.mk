@@ -144,6 +144,13 @@ export GRT_ADJUSTMENTS       := M2 0.30 M3 0.25 M4 0.10 M5 0.10 M6 0.00 M7 0.00
 export GRT_HOLD_MARGIN_PS    := 10
 export GRT_SCAN_HOLD_MARGIN_PS := 6
 export ROUTE_THREADS         := 8
+# The router ends at this iteration; r19 reached no marker at 27 and r14 at
+# 35, while r22 kept one short on M6 from iteration 20 to 57. Markers left
+# take rounds that route their nets again on the routed database, each with
+# a wider halo of neighbouring nets (flow/route_repair.tcl).
+export ROUTE_END_ITER        := 30
+export ROUTE_REPAIR_ROUNDS   := 2
+export ROUTE_REPAIR_HALO_UM  := 1.0
 
 # ----------------------------------------------------------------------------
 # Fill, extraction and views
