@@ -1,5 +1,5 @@
 # ============================================================================
-# route_repair.tcl    Route again the nets of markers that the router left
+# route_repair.tcl    Router sessions of the route stage
 # ============================================================================
 #
 # The detailed router can keep one marker for tens of iterations: in run
@@ -8,11 +8,16 @@
 # therefore ends the router at ROUTE_END_ITER and, while markers remain,
 # destroys the wires of the nets at each marker and routes them again on
 # the routed database, where every other wire is kept (as the ECO's round
-# does). The nets taken are those named by a marker and those whose route
-# guide on the marker's layer lies within ROUTE_REPAIR_HALO_UM of it, so that
-# the router finds the spot empty of the wires that held the short. Clock
-# nets are taken only when a marker names them, so that the tree's wires
-# stay as they were timed.
+# does). The nets taken are those named by a marker and the signal nets
+# whose route guide on the marker's layer lies within ROUTE_REPAIR_HALO_UM
+# (times the round) of it, so that the router finds the spot empty of the
+# wires that held the short. Clock nets are taken only when a marker names
+# them, so that the tree's wires stay as they were timed.
+#
+# Sourced by flow/route.tcl, this file defines the procedures. Run by
+# router_session as a script, it is one router session: ROUTE_ROUND 0 routes
+# 7_grt.odb, round N > 0 routes again on round N-1's database at its
+# markers. Each session writes 8_route_round<N>.odb and its marker report.
 
 # Markers of a router report: a list of {type layer x1 y1 x2 y2 sources}.
 # A marker block that does not parse stops the stage.
@@ -93,4 +98,66 @@ proc destroy_wires {nets} {
     }
   }
   return $count
+}
+
+# Database and marker report of a round
+proc round_db {round} {
+  return [file join $::flow_dir 8_route_round$round.odb]
+}
+proc round_report {round} {
+  if {$round == 0} {
+    return [file join $::report_dir 8_route_drc.rpt]
+  }
+  return [file join $::report_dir 8_route_drc_round$round.rpt]
+}
+
+# Run one round in a session of its own and return its markers
+proc router_session {round} {
+  set ::env(ROUTE_ROUND) $round
+  exec openroad -no_init -no_splash -exit \
+    [file join [file dirname [file normalize $::route_repair_script]] route_repair.tcl] \
+    >@ stdout 2>@ stderr
+  unset ::env(ROUTE_ROUND)
+  return [read_markers [round_report $round]]
+}
+set ::route_repair_script [info script]
+
+# ----------------------------------------------------------------------------
+# One router session
+# ----------------------------------------------------------------------------
+
+if {![info exists ::route_repair_library]} {
+  source [file join [file dirname [info script]] common.tcl]
+  set round $::env(ROUTE_ROUND)
+  set summary [open [file join $report_dir 8_route_repair.txt] a]
+  set_thread_count $::env(ROUTE_THREADS)
+  if {$round == 0} {
+    read_db [file join $flow_dir 7_grt.odb]
+  } else {
+    read_db [round_db [expr {$round - 1}]]
+    set halo [expr {$round * $::env(ROUTE_REPAIR_HALO_UM)}]
+    set markers [read_markers [round_report [expr {$round - 1}]]]
+    foreach marker $markers {
+      puts $summary "  marker: $marker"
+    }
+    set nets [marker_nets $markers $halo]
+    set destroyed [destroy_wires $nets]
+    puts $summary "round $round: [dict size $nets] nets within $halo um of a marker,\
+      $destroyed wires destroyed"
+    flush $summary
+  }
+  set_routing_layers \
+    -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set start [clock seconds]
+  detailed_route \
+    -output_drc [round_report $round] \
+    -drc_report_iter_step 10 \
+    -droute_end_iter $::env(ROUTE_END_ITER) \
+    -verbose 1
+  set left [read_markers [round_report $round]]
+  puts $summary "round $round: [llength $left] markers after iteration\
+    $::env(ROUTE_END_ITER) at most, [expr {([clock seconds] - $start) / 60}] min"
+  close $summary
+  write_db [round_db $round]
 }

@@ -35,7 +35,8 @@ violation type: Metal Spacing
 \tsrcs: inst:u_accum\\/u_bank4\\/u_macro net:net12357
 """
 
-READER = """source {%s}
+READER = """set ::route_repair_library 1
+source {%s}
 if {[catch {read_markers [lindex $argv 0]} result]} {
   puts "ERROR: $result"
   exit 1
