@@ -111,16 +111,63 @@ proc round_report {round} {
   return [file join $::report_dir 8_route_drc_round$round.rpt]
 }
 
-# Run one round in a session of its own and return its markers
+# Pins named by DRT-1231 in a round's earlier tries
+proc round_pins_file {round} {
+  return [file join $::report_dir 8_route_round${round}_pins.txt]
+}
+
+# Run one round in a session of its own and return its markers. A repair
+# round's router can stop with DRT-1231 on a pin whose net it did not touch
+# (u_accum/read_select[1]_reg/SI on r19's route, in the ECO's round and in
+# a repair round alike); the round is then tried again with that pin's net
+# routed again too, up to twice. The first route (round 0) is not tried
+# again.
 proc router_session {round} {
   set ::env(ROUTE_ROUND) $round
-  exec openroad -no_init -no_splash -exit \
-    [file join [file dirname [file normalize $::route_repair_script]] route_repair.tcl] \
-    >@ stdout 2>@ stderr
+  set script [file join [file dirname [file normalize $::route_repair_script]] route_repair.tcl]
+  for {set try 0} {1} {incr try} {
+    set log [file join $::env(FLOW_DIR) logs 8_route_round${round}_try$try.log]
+    file mkdir [file dirname $log]
+    set failed [catch {exec openroad -no_init -no_splash -exit $script > $log 2>@1} result]
+    puts [exec cat $log]
+    if {!$failed} {
+      break
+    }
+    set text [exec cat $log]
+    if {$round > 0 && $try < 2 &&
+        [regexp {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text -> pin]} {
+      set handle [open [round_pins_file $round] a]
+      puts $handle $pin
+      close $handle
+      continue
+    }
+    error "router session of round $round failed: $result"
+  }
   unset ::env(ROUTE_ROUND)
   return [read_markers [round_report $round]]
 }
 set ::route_repair_script [info script]
+
+# The signal net of a pin as the router names it (instance/terminal, with
+# the instance name's escapes)
+proc pin_net {name} {
+  set block [ord::get_db_block]
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name term]} {
+    error "no pin $name"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map [list "\\" ""] $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "pin $name: no instance $inst_name"
+  }
+  set iterm [$inst findITerm $term]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "pin $name has no net"
+  }
+  return [$iterm getNet]
+}
 
 # ----------------------------------------------------------------------------
 # One router session
@@ -141,6 +188,13 @@ if {![info exists ::route_repair_library]} {
       puts $summary "  marker: $marker"
     }
     set nets [marker_nets $markers $halo]
+    if {[file exists [round_pins_file $round]]} {
+      foreach pin [split [string trim [exec cat [round_pins_file $round]]] "\n"] {
+        set net [pin_net $pin]
+        dict set nets [$net getName] $net
+        puts $summary "round $round: route again the net of $pin ([$net getName]) after DRT-1231"
+      }
+    }
     set destroyed [destroy_wires $nets]
     puts $summary "round $round: [dict size $nets] nets within $halo um of a marker,\
       $destroyed wires destroyed"
