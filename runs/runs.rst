@@ -287,3 +287,14 @@ the run. Cells exclude taps, endcaps and fill.
      - not reached
      - not reached
      - r22_release.rst
+   * - r23
+     - 4b011a7
+     - route repair round on r19's route at r22's marker, scratch: DRT-1231 on an SI pin, then clean with its net (41 min); ECO constraints read again
+     - not timed
+     - not timed
+     - +4.1 SS, +4.7 FF (ECO)
+     - 0
+     - 0 router markers
+     - 7,968
+     - 56,726
+     - r23_route_repair.rst
