@@ -46,15 +46,15 @@ proc marker_nets {markers halo_um} {
   set boxes {}
   foreach marker $markers {
     lassign $marker type layer x1 y1 x2 y2 srcs
-    foreach src $srcs {
-      if {[regexp {^net:(.*)$} $src -> name]} {
-        set net [$block findNet [string map {\\ {}} $name]]
-        if {$net eq "NULL"} {
-          error "marker source $src names no net"
-        }
-        if {![$net isSpecial]} {
-          dict set nets [$net getName] $net
-        }
+    # The router writes names as the database holds them, escapes and all,
+    # so they are not read as a Tcl list
+    foreach {all name} [regexp -all -inline {(?:^|\s)net:(\S+)} $srcs] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "marker source net:$name names no net"
+      }
+      if {![$net isSpecial]} {
+        dict set nets [$net getName] $net
       }
     }
     lappend boxes [list $layer \
