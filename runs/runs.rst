@@ -298,3 +298,14 @@ the run. Cells exclude taps, endcaps and fill.
      - 7,968
      - 56,726
      - r23_route_repair.rst
+   * - r24
+     - 7997a00
+     - whole flow, clean checkout of 5a267dd pulled to 7997a00 before its first repair round: route and two repair rounds left 4, 3 and 2 markers at bank 4 (4 h 31 min)
+     - not routed
+     - not reached
+     - not reached
+     - 0
+     - 2 router markers
+     - not reached
+     - not reached
+     - r24_release.rst

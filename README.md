@@ -32,18 +32,32 @@ compared and the own checks. Its sign-off printed:
 In the same clone, `make handoff` and `make readback` (PASS) followed. The
 figures below come from r21, and the recorded figures in `runs/signoff.csv`
 are those of r20 (commit 9edb342), which r21 met within their tolerances.
+The route stage and the ECO have changed since commit 8b99683. The ECO's
+new second reading of the constraints gave r21's figures unchanged on
+r21's database, and r19's route, on which r21 stands, had converged
+without the new repair rounds (run record r23).
 
-The release run was made and failed. Run r22 is `make signoff
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 8b99683 from an empty
-build folder. Its stages through global route gave reports identical to
+Two release runs were made, and both failed in detailed routing. Run r22
+is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
+8b99683 from an empty build folder. Its stages through global route gave reports identical to
 r19's, with identical routing guides and placement, but detailed routing
 departed from r19's at track assignment. One short on M6 at the pin edge
 of spectrum bank 4 stayed from the 20th iteration to the 57th, and the run
 was stopped after 3 h 39 min of detailed routing (run record r22).
-So release 1.1 still waits for a release run whose detailed route
-converges, and for `signoff run signoff/tonopah_sre.toml --release` on it.
-The route's convergence at bank 4 and the port reference of the ECO's
-timing stay open with the other known weaknesses below.
+The route stage now ends the router at its 30th iteration and routes the
+nets of any marker left again in up to two repair rounds (run record r23).
+The second release run, r24, used them: a fresh clone of commit 5a267dd,
+pulled to commit 7997a00 before its first repair round (run record r24).
+Its stages through global route again matched r19's. Its first route left
+four markers at the pin edge of bank 4 after 112 minutes. The first round
+left three after 72 more minutes and the second two after 87 more, so the
+stage stopped after 4 h 31 min of detailed routing with two shorts on M6
+there. Most nets into bank 4's pins cross the bank on M6 from drivers west
+of it and drop to their pins at that edge, so the cure lies in placement
+(run record r24). So release 1.1 still waits for a release run whose
+detailed route converges, and for `signoff run signoff/tonopah_sre.toml
+--release` on it. The route's convergence at bank 4 stays open with the
+other known weaknesses below.
 
 Against release 1.0, r21 meets every target of release 1.1: 3,899 hold
 buffers against 10,000, setup +13.4 ps at SS against +7.7 ps, and hold
@@ -97,7 +111,18 @@ RTL, with these changes to the flow:
   register's leaf or a slower one on the launching register's, each undone
   unless it helps and keeps setup, the other corner's hold and the leaf's
   clock-pin slews within their floors (run record r21). Swaps keep every
-  wire.
+  wire. After the clock-leaf swaps the ECO reads the constraints again, so
+  that the port budgets count from the moved mean arrival, and runs its
+  hold swaps once more (run record r23).
+- The route stage ends the router at its 30th iteration
+  (`ROUTE_END_ITER`). While markers remain, up to two repair rounds
+  destroy the wires of the nets at each marker, and of the signal nets
+  whose route guide on the marker's layer lies within 1 um of it (2 um in
+  the second round), and route them again on the routed database with
+  every other wire kept. Each router call runs in an OpenROAD session of
+  its own, and a round whose router stops with DRT-1231 is run again with
+  the named pin's net taken too, at most twice (`flow/route_repair.tcl`,
+  run record r23). A round takes 40 to 90 minutes.
 
 The next table compares release 1.0's run r14 with r19, r20 and r21, the
 runs of the release 1.1 candidate (r19 routed it, r20 and r21 ran the ECO
@@ -153,7 +178,7 @@ uncertainty.
 | Coverage | 90% of lines and branches | 100% of 1,480 lines and 848 branches | r21 sign-off |
 | Macros | 14 (6,480 um2 at least) | 14, 6,483 um2 | r21 |
 | Outline | 1.8:1 at 53% starting utilization, 26,927 to 26,928 um2 | 220.158 x 122.310 um (26,927.5 um2), 1.800, 53% on the scan netlist | r21 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (the release run r22 failed in detailed routing) | r21 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (the release runs r22 and r24 failed in detailed routing) | r21 |
 
 ## Own checks
 
@@ -210,9 +235,10 @@ margin and what rests on estimates.
 
 The flow pins its thread counts (`THREADS` 4, `ROUTE_THREADS` 8), and
 each stage reads only committed files and the kit. Synthesis, placement,
-the clock trees and global route repeat exactly: the release run r22, from
-an empty folder, gave stage reports identical to r19's through global
-route, with identical routing guides and instance placements, and a
+the clock trees and global route repeat exactly: the release runs r22 and
+r24, each from an empty folder, gave stage reports identical to r19's
+through global route (r22 also with identical routing guides and instance
+placements), and a
 rebuild of release 1.0 on another machine of the same kind gave
 global-route figures identical to r14's.
 
@@ -220,9 +246,10 @@ Detailed routing does not repeat, even on one machine. r22 and r19 read
 the same guides and found the same pin access, and the first pass of track
 assignment placed the same number of wires. The second pass, which runs on
 several threads, placed 24,933 vertical and 50,706 horizontal wires in r22
-against 24,944 and 50,808 in r19, and from there the routes differ: r19
-cleared its markers after 25 iterations, while r22 kept one short from
-the 20th iteration to the 57th and was stopped. An
+against 24,944 and 50,808 in r19 (r24: 25,039 and 50,961), and from
+there the routes differ: r19 cleared its markers after 25 iterations,
+while r22 kept one short from the 20th iteration to the 57th and was
+stopped, and r24 kept four at its 30th. An
 earlier rerun of r14's global-route database (run record r16) had matched
 r14 for three iterations, which was the luck of the threads, not a
 guarantee. The rebuild of release 1.0 on another machine cleared its
@@ -264,36 +291,44 @@ that spread.
 - The ECO's repair round keeps every wire it need not change (run record
   r17), but its detailed route still sweeps every tile of the die in its
   first two iterations, so it takes as long as the first route, and in
-  r19 it stopped on DRT-1231 at an SI pin after 20 minutes, with no cell
-  changed in flavour. The cause of that stop is not known; a new cell
-  legalized beside the cell on which an access class is computed is the
-  likely one. The round is off, so the ECO mends only by flavour swaps,
-  of data cells and of clock leaves (run record r21). Routing only the
-  changed nets against the others held as special wires, in a session of
-  its own, was not tried.
+  r19 it stopped on DRT-1231 at u_accum/read_select[1]_reg/SI after 20
+  minutes. A repair round of the route stage on r19's route stopped on the
+  same pin with no cell added, moved or changed (run record r23), so a new
+  cell is not the cause; the cause is not known. The ECO's round is off,
+  so the ECO mends only by flavour swaps, of data cells and of clock
+  leaves (run record r21). The route stage's rounds route that pin's net
+  again and try once more, which routed clean in r23.
 - Detailed routing does not repeat, even on one machine, and its figures
   spread between runs of one commit by about 4 ps of setup and 2 ps of
   hold (see Repeatability).
 - Detailed routing spends most of its iterations on M6 at the pin edge of
-  spectrum bank 4 (r14: 35 iterations, r19: 25), and in the release run
-  r22 one short there outlasted 57 iterations. The pin-edge keep-outs did
-  not reach the cause. Bank 4 is
-  mirrored, so its pins face east, and the nets it shares with bank 2 (and
-  bank 5's with bank 3) must cross it on M6, the only horizontal layer over
-  the bank row. On r19's route, 113 nets run on M6 within 1.1 um of bank
-  4's pin edge between y = 96 and 104 um, where the via stacks down to
-  the M4 pins also stand (run record r22). The bank orientations are
-  fixed with the floorplan. A driver for each bank in the bank's own
-  channel would keep the crossings but move their via stacks off the pin
-  edge, and it was not tried.
+  spectrum bank 4 (r14: 35 iterations, r19: 25). In the release run r22
+  one short there outlasted 57 iterations, and in r24 four markers there
+  outlasted 30, and the repair rounds cut them to three and then two
+  in 2 h 39 min. The pin-edge keep-outs did not reach the cause. Bank 4 is
+  mirrored, so its pins face east, and 47 of the 64 nets into its
+  wdata_in pins are shared with bank 2 and driven from the accumulator's
+  logic west of bank 4 (run record r24). They cross the bank on M6, the
+  only horizontal layer over the bank row, and drop to their M4 pins at
+  the pins' own rows next to the edge. On r19's route, 113 nets run on M6
+  within 1.1 um of that edge between y = 96 and 104 um (run record r22).
+  The bank orientations are fixed with the floorplan. A driver for each
+  bank in the bank's own pin channel would let the crossings land anywhere
+  in the channel instead of on the pin rows, and it was not tried, since
+  it changes placement and needs a whole run. Until then a release run
+  converges or not by the luck of the router's threads.
+- The route stage's repair rounds take 40 to 90 minutes each, since the
+  router sweeps every tile of the die in its first iterations however few
+  nets it routes (run records r23 and r24), so a run whose first route
+  keeps markers takes up to three hours more.
 - Margins are thin: hold +2.1 ps at SS, +4.7 ps at FF and +8.0 ps at TT,
   setup +13.4 ps at SS. The worst SS hold is the input port scan_in[4]
-  into u_window/row_back1[106]_reg. The port budgets count from the
-  register nearest the mean clock arrival, and the ECO's clock-leaf swaps
-  moved that register (u_fft/points[69]_reg in r20,
-  u_peak/u_divider/remainder[1]_reg in r21), while the ECO times port
-  paths with the reference it read before its swaps. It read +4.1 ps at
-  SS where sign-off read +2.1 ps (run record r21). Twelve clock pins stay
+  into u_window/row_back1[106]_reg, which the ECO read as +4.1 ps at SS
+  where sign-off read +2.1 ps (run record r21). Run record r21 blamed the
+  port reference, which the clock-leaf swaps had moved after the ECO read
+  its constraints; reading them again after the swaps still gave +4.1 ps
+  (run record r23), so that is not the cause. Sign-off's own extraction
+  is the likelier one, and it was not measured. Twelve clock pins stay
   over the ECO's 60 ps at SS, behind buffers without a faster flavour,
   though the worst at TT, where the limit of 60 ps applies, is 41.7 ps.
 - The scan chains carry a third more wire (21,733 um against 16,390 um),
@@ -311,7 +346,7 @@ check. It ends with a line that counts the passed and failed steps.
 
 To reach the hand-off set from a clean checkout:
 
-    make signoff        # whole flow, sign-off and own checks, about 3 h
+    make signoff        # whole flow, sign-off and own checks, 3 to 5 h
     make handoff        # build/handoff/ and its manifest
     make readback       # the views read back as the chip reads them
 
