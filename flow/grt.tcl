@@ -116,6 +116,15 @@ check_antennas -report_file [file join $report_dir 7_grt_antennas.rpt]
 # Reports
 # ----------------------------------------------------------------------------
 
+# The macro pin buffers (flow/repair.tcl) were kept from resizing and removal
+# through the last repair that could take them out. From here on the ECO
+# only swaps flavours, which a dont_touch instance refuses (ODB-0368).
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match pinbuf_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+
 estimate_parasitics -global_routing
 report_stage 7_grt
 report_corners 7_grt

@@ -93,6 +93,12 @@ export MAX_ROUTING_LAYER     := M7
 export MAX_FANOUT            := 24
 export CLOCK_WIRE_LAYER      := M5
 export SETUP_MARGIN_PS       := 20
+# A macro input pin whose driver lies behind its pin edge takes this buffer
+# this far in front of the edge (the halo, the end cap and the keep-out come
+# to about 2.4 um), so that crossing nets land in the channel and not on the
+# pin row (flow/repair.tcl).
+export MACRO_PIN_BUFFER      := BUFx2_ASAP7_75t_R
+export MACRO_PIN_BUFFER_OFFSET_UM := 2.7
 
 # ----------------------------------------------------------------------------
 # Clock tree and post-tree repair
