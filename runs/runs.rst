@@ -309,3 +309,14 @@ the run. Cells exclude taps, endcaps and fill.
      - not reached
      - not reached
      - r24_release.rst
+   * - r25
+     - 114f22f
+     - whole flow from an empty folder, release run of release 1.1: pin buffers at the macro input pins whose drivers lie behind the pin edge; routed clean at iteration 26 (89 min); release bars passed
+     - +10.6
+     - 0
+     - +4.6 FF, +13.2 TT, +19.0 SS
+     - 0
+     - 0 router markers
+     - 7,979.5
+     - 56,998
+     - r25_release.rst

@@ -6,64 +6,53 @@ the front-end tap, forms a tone product for four trial delays, transforms
 each frame with an in-place 512-point FFT over four two-port banks,
 accumulates bin power into one spectrum per trial and reports the strongest
 clock tone, with a parabolic fit, on a 64-bit valid/ready port. It is one
-hard block in ASAP7 at 940 ps with 14 SRAM macros, 56,726 standard cells
+hard block in ASAP7 at 940 ps with 14 SRAM macros, 56,998 standard cells
 as routed, and a 32-bit AHB-Lite register file on a 400 MHz fabric clock.
-This is the signed-off candidate of release 1.1. Release 1.0 is commit
+This is release 1.1, run r25 at commit 114f22f. Release 1.0 is commit
 b1005bc.
 
 ![routed tonopah_sre](runs/layout.png)
 
-The picture is the routed design of runs r20 and r21, with the 14
-macros in dark grey: capture memories in the south corners, FFT banks in
-two stacks in the middle band and the spectrum banks in trial pairs along
-the north edge.
+The picture is the routed design of run r25, with the 14 macros in dark
+grey: capture memories in the south corners, FFT banks in two stacks in
+the middle band and the spectrum banks in trial pairs along the north
+edge.
 
 ## Status
 
-Release 1.1 passes sign-off but is not yet released. Its candidate is run
-r21: `make signoff` at commit 8b99683 in the clone of run r19 beside the
-working checkout. Make's content stamps found the stages through fill
-unchanged since r19 (commit 517faab, from an empty build folder), and ran
-the extraction, the ECO, the final views, sign-off with the locked limits
-compared and the own checks. Its sign-off printed:
+Release 1.1 is signed off and released. Its release run, r25, is `make
+signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 114f22f from an
+empty build folder, with the locked limits compared. It ran every stage
+from synthesis in 2 h 36 min, and its sign-off printed:
 
+    SIGNOFF PASS tonopah_sre: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks passed. The recorded figures (`runs/signoff.csv`) and the
+pictures landed as commit b2b7074, which changes no input of any stage. In
+the same clone at that commit, `make handoff` and `make readback` (PASS)
+followed, and then the release bars:
+
+    signoff run signoff/tonopah_sre.toml --release
     SIGNOFF PASS tonopah_sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-In the same clone, `make handoff` and `make readback` (PASS) followed. The
-figures below come from r21, and the recorded figures in `runs/signoff.csv`
-are those of r20 (commit 9edb342), which r21 met within their tolerances.
-The route stage and the ECO have changed since commit 8b99683. The ECO's
-new second reading of the constraints gave r21's figures unchanged on
-r21's database, and r19's route, on which r21 stands, had converged
-without the new repair rounds (run record r23).
+The figures below come from r25 (run record r25). Nothing is open in
+`signoff/pending`.
 
-Two release runs were made, and both failed in detailed routing. Run r22
-is `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit
-8b99683 from an empty build folder. Its stages through global route gave reports identical to
-r19's, with identical routing guides and placement, but detailed routing
-departed from r19's at track assignment. One short on M6 at the pin edge
-of spectrum bank 4 stayed from the 20th iteration to the 57th, and the run
-was stopped after 3 h 39 min of detailed routing (run record r22).
-The route stage now ends the router at its 30th iteration and routes the
-nets of any marker left again in up to two repair rounds (run record r23).
-The second release run, r24, used them: a fresh clone of commit 5a267dd,
-pulled to commit 7997a00 before its first repair round (run record r24).
-Its stages through global route again matched r19's. Its first route left
-four markers at the pin edge of bank 4 after 112 minutes. The first round
-left three after 72 more minutes and the second two after 87 more, so the
-stage stopped after 4 h 31 min of detailed routing with two shorts on M6
-there. Most nets into bank 4's pins cross the bank on M6 from drivers west
-of it and drop to their pins at that edge, so the cure lies in placement
-(run record r24). So release 1.1 still waits for a release run whose
-detailed route converges, and for `signoff run signoff/tonopah_sre.toml
---release` on it. The route's convergence at bank 4 stays open with the
-other known weaknesses below.
+Detailed routing converged in r25 after the cause at spectrum bank 4's pin
+edge was removed. In the release runs r22 and r24 (commits 8b99683 and
+7997a00) the router kept shorts on M6 at that edge, where 48 of the 64
+nets into the bank's data pins came across the bank from drivers west of
+it and dropped to their pin rows (run record r24). The repair stage now
+gives each macro input pin whose driver lies behind the pin edge a buffer
+of its own in front of the pin (430 pins, `flow/repair.tcl`). In r25 the
+route guides dropping on M5 at bank 4's edge fell from 104 to 14, and the
+router reached no marker at its 26th iteration, after 89 minutes, without
+a repair round (run record r25).
 
-Against release 1.0, r21 meets every target of release 1.1: 3,899 hold
-buffers against 10,000, setup +13.4 ps at SS against +7.7 ps, and hold
-+4.7 ps at FF against the +3 ps asked. None of the open items is a limit
-of the specification, so `signoff/pending` stays empty. The RTL, the
-outline and the macro placement are those of release 1.0.
+Against release 1.0, r25 meets every target of release 1.1: 3,851 hold
+buffers against 10,000, setup +10.6 ps at SS against +7.7 ps, and hold
++4.6 ps at FF against the +3 ps asked. The RTL, the outline, the macro
+placement, the pins and the chains are those of release 1.0.
 
 The RTL was frozen at commit e38f81b. It has changed once since, in commit
 e3cbb10, for a failing bench check written from the interface
@@ -124,73 +113,81 @@ RTL, with these changes to the flow:
   the named pin's net taken too, at most twice (`flow/route_repair.tcl`,
   run record r23). A round takes 40 to 90 minutes.
 
-The next table compares release 1.0's run r14 with r19, r20 and r21, the
-runs of the release 1.1 candidate (r19 routed it, r20 and r21 ran the ECO
-and sign-off on r19's route).
+- Each macro input pin whose driver lies behind the pin edge takes a
+  buffer of its own (`MACRO_PIN_BUFFER`, BUFx2_ASAP7_75t_R) placed 2.7 um
+  in front of the pin before the repair stage, kept from resizing and
+  removal until global route is done (run record r25). Nets that cross a
+  macro now end on a buffer in its channel instead of dropping to the pin
+  rows at its edge, where every last route marker of r14 to r24 lay. 430
+  pins take one, 109 of them at spectrum bank 4.
 
-| Figure | r14, release 1.0 | r20 | r21, release 1.1 candidate |
+The next table compares release 1.0's run r14 with r21, the previous
+candidate, and with r25, the release run of release 1.1.
+
+| Figure | r14, release 1.0 | r21 | r25, release 1.1 |
 |---|---|---|---|
-| Hold buffers (`flow/hold_classes.tcl`) | 10,000 | 3,899 | 3,899 |
-| Standard cells as routed | 62,498 | 56,726 | 56,726 |
-| Standard-cell area, utilization | 8,344.1 um2, 58.76% | 7,967.7 um2, 57.29% | 7,967.7 um2, 57.29% |
-| Setup WNS at SS, func | +7.7 ps | +5.5 ps | +13.4 ps |
-| Hold WNS at FF, both modes | +6.1 ps | +2.9 ps | +4.7 ps |
-| Hold WNS at TT and SS | +16.3 ps and +32.2 ps | +6.4 ps and +4.0 ps | +8.0 ps and +2.1 ps |
-| Port registers from the mean, SS | +36.3 ps on clk, +13.1 ps on hclk | +31.3 ps on clk, +11.9 ps on hclk | +31.3 ps on clk, +11.9 ps on hclk |
-| Clock-pin slew at TT | 47.9 ps | 41.7 ps | 41.7 ps |
-| SLVT share | 4.44% | 6.56% | 6.57% |
-| Static IR drop, power at full load | 1.63%, 141.6 mW | 1.63%, 141.2 mW | 1.63%, 141.2 mW |
-| Standard-cell power at TT, full load and idle | 19.358 and 2.774 mW, ratio 14.33% | 18.918 and 2.622 mW, ratio 13.86% | 18.921 and 2.625 mW, ratio 13.87% |
-| Global route | 1,594 s, one repair round | 755 s, three repair rounds (r19) | same |
-| Detailed route | 35 iterations, 87 min | 25 iterations, 95 min on a loaded machine (r19) | same |
+| Hold buffers (`flow/hold_classes.tcl`) | 10,000 | 3,899 | 3,851 |
+| Standard cells as routed | 62,498 | 56,726 | 56,998 |
+| Standard-cell area, utilization | 8,344.1 um2, 58.76% | 7,967.7 um2, 57.29% | 7,979.5 um2, 57.33% |
+| Setup WNS at SS, func | +7.7 ps | +13.4 ps | +10.6 ps |
+| Hold WNS at FF, both modes | +6.1 ps | +4.7 ps | +4.6 ps |
+| Hold WNS at TT and SS | +16.3 ps and +32.2 ps | +8.0 ps and +2.1 ps | +13.2 ps and +19.0 ps |
+| Port registers from the mean, SS | 36.3 ps on clk, 13.1 ps on hclk | 31.3 ps on clk, 11.9 ps on hclk | 28.0 ps on clk, 7.3 ps on hclk |
+| Clock-pin slew at TT | 47.9 ps | 41.7 ps | 51.2 ps |
+| SLVT share | 4.44% | 6.57% | 6.40% |
+| Static IR drop, power at full load | 1.63%, 141.6 mW | 1.63%, 141.2 mW | 1.63%, 141.1 mW |
+| Standard-cell power at TT, full load and idle | 19.358 and 2.774 mW, ratio 14.33% | 18.921 and 2.625 mW, ratio 13.87% | 18.855 and 2.603 mW, ratio 13.80% |
+| Global route | 1,594 s, one repair round | 755 s, three repair rounds (r19) | 596 s, one repair round |
+| Detailed route | 35 iterations, 87 min | 25 iterations, 95 min on a loaded machine (r19) | 26 iterations, 89 min |
 
 The idle-to-full ratio fell although the removed buffers lay mostly on
-functional and scan paths. Full-load standard-cell power fell by 0.44 mW
-(2.3%) and idle power by 0.15 mW (5.5%): 464 of the removed buffers sat on
-the tap inputs, which toggle at line rate in both windows and so weigh
-more in the small idle figure, and the scan-path buffers toggle with their
-launching flops, which are mostly quiet in the idle window.
+functional and scan paths. From r14 to r25, full-load standard-cell power
+fell by 0.50 mW (2.6%) and idle power by 0.17 mW (6.2%). In r20, 464 of
+the removed buffers sat on the tap inputs, which toggle at line rate in both
+windows and so weigh more in the small idle figure, and the scan-path
+buffers toggle with their launching flops, which are mostly quiet in the
+idle window.
 
 ## Targets and results
 
-Unless a row names another, the figures come from run r21 (commit 8b99683
-on r19's stages through fill, commit 517faab). Timing is
+Unless a row names another, the figures come from run r25 (commit
+114f22f, every stage from an empty build folder). Timing is
 sign-off's, on its own extraction, at SS (0.63 V, 100 C) for setup and at
 SS, TT and FF for hold, with 5% OCV, 10% on the macros and 28 ps
 uncertainty.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Frame period at LANES = 4 | at most 830 cycles | 813 | r21 bench workload |
-| Snapshot period, two frames and four trials | at most 6,640 cycles | 6,504 | r21 bench workload |
+| Frame period at LANES = 4 | at most 830 cycles | 813 | r25 bench workload |
+| Snapshot period, two frames and four trials | at most 6,640 cycles | 6,504 | r25 bench workload |
 | Placed timing for the trial netlist | WNS of -47 ps or better | +10.4 ps | r03, de6c7af |
-| Setup at SS | WNS >= 0 | +13.4 ps func, +6,194.7 ps shift, TNS 0 | r21 sign-off |
-| Hold at SS, TT and FF | WNS >= 0 | +2.1 ps worst (SS), both modes, TNS 0; +8.0 ps TT, +4.7 ps FF | r21 sign-off |
-| Port registers within 5% of the mean arrival | 47 ps on clk, 125 ps on hclk | up to +31.3 ps on clk, +11.9 ps on hclk (SS) | r21 sign-off |
-| Clock pin slew at TT | 60 ps | 41.7 ps | r21 sign-off |
-| Signal slew and capacitance | Liberty limits (320 ps) | no pin over | r21 sign-off |
-| Global-route overflow, router markers | 0 | 0 and 0 | r19 |
-| DRC beyond a stock block, LVS | none | none; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | r21 sign-off |
-| Standard cells | about 48,000 | 47,379 synthesized, 56,726 routed (7,967.7 um2) | r21 sign-off |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS) | r21 sign-off |
-| Power, full-load window at TT | none set | 141.2 mW, of it 122.3 mW in the macros (estimate) | r21 sign-off |
-| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | r21 sign-off |
-| Coverage | 90% of lines and branches | 100% of 1,480 lines and 848 branches | r21 sign-off |
-| Macros | 14 (6,480 um2 at least) | 14, 6,483 um2 | r21 |
-| Outline | 1.8:1 at 53% starting utilization, 26,927 to 26,928 um2 | 220.158 x 122.310 um (26,927.5 um2), 1.800, 53% on the scan netlist | r21 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (the release runs r22 and r24 failed in detailed routing) | r21 |
+| Setup at SS | WNS >= 0 | +10.6 ps func, +6,175.0 ps shift, TNS 0 | r25 sign-off |
+| Hold at SS, TT and FF | WNS >= 0 | +4.6 ps worst (FF), both modes, TNS 0; +13.2 ps TT, +19.0 ps SS | r25 sign-off |
+| Port registers within 5% of the mean arrival | 47 ps on clk, 125 ps on hclk | up to 28.0 ps on clk, 7.3 ps on hclk (SS) | r25 sign-off |
+| Clock pin slew at TT | 60 ps | 51.2 ps | r25 sign-off |
+| Signal slew and capacitance | Liberty limits (320 ps) | no pin over (worst 299.1 ps at SS) | r25 sign-off |
+| Global-route overflow, router markers | 0 | 0 and 0 | r25 |
+| DRC beyond a stock block, LVS | none | none; LVS passes (metal and vias traced to the cells' pins, since the kit has no LVS deck) | r25 sign-off |
+| Standard cells | about 48,000 | 47,379 synthesized, 56,998 routed (7,979.5 um2) | r25 sign-off |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV, VSS) | r25 sign-off |
+| Power, full-load window at TT | none set | 141.1 mW, of it 122.3 mW in the macros (estimate) | r25 sign-off |
+| Mutants caught | 85% of 30, 70% of 20 in control | 86.7% (26 of 30) and 90% (18 of 20) | r25 sign-off |
+| Coverage | 90% of lines and branches | 100% of 1,480 lines and 848 branches | r25 sign-off |
+| Macros | 14 (6,480 um2 at least) | 14, 6,483 um2 | r25 |
+| Outline | 1.8:1 at 53% starting utilization, 26,927 to 26,928 um2 | 220.158 x 122.310 um (26,927.5 um2), 1.800, 53% on the scan netlist | r25 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with the release bars (`--release`); the release runs r22 and r24 had failed in detailed routing | r25 |
 
 ## Own checks
 
 `make signoff` runs sign-off and then the project's own checks
 (`flow/checks.mk`) on the final views, and fails if either fails.
 
-| Check | Target | Result in r21 |
+| Check | Target | Result in r25 |
 |---|---|---|
 | Scan shift of the routed netlist (`flow/checks/scan_shift.py`) | every chain flushes | PASS, 16 chains (15 on clk of 479 or 480 flops, one on hclk of 289) |
 | Four-state simulation (`flow/checks/xprop.py`) | no control output unknown after reset | PASS |
-| Idle-to-full standard-cell power (`flow/checks/power_ratio.py`), from sign-off's power runs over the workload's two windows | at most 15% | PASS, 13.87% (2.625 of 18.921 mW) |
-| Approved-list audit (`flow/audit_cells.py`) | no instance off the list; SLVT at most 25% | PASS, no cell off the list, 6.57% SLVT of 56,726 cells |
+| Idle-to-full standard-cell power (`flow/checks/power_ratio.py`), from sign-off's power runs over the workload's two windows | at most 15% | PASS, 13.80% (2.603 of 18.855 mW) |
+| Approved-list audit (`flow/audit_cells.py`) | no instance off the list; SLVT at most 25% | PASS, no cell off the list, 6.40% SLVT of 56,998 cells |
 | Floorplan and scan targets (`flow/check_targets.py`) | 53% starting utilization on the scan netlist, 1.8:1, macros, pins, chains | PASS |
 | Read-back of the hand-off set (`flow/checks/readback.py`) | every view loads and agrees with the block | PASS, after `make handoff` |
 
@@ -203,7 +200,7 @@ Each of these scripts has tests that feed it a bad input and see it fail
 `make handoff` collects the hand-off set in `build/handoff/` from the final
 views and the own checks' reports, with `MANIFEST.txt` listing each file's
 size and SHA-256 and the commit it was built from. `make readback` then
-reads each view back as the chip would. The set of r21:
+reads each view back as the chip would. The set of r25:
 
 | File | Contents |
 |---|---|
@@ -213,12 +210,12 @@ reads each view back as the chip would. The set of r21:
 | `tonopah_sre.v` | scan-inserted netlist without fill and taps |
 | `tonopah_sre.spef` | parasitics of the routed block (one rule set serves SS and FF) |
 | `tonopah_sre_func.sdc`, `tonopah_sre_shift.sdc` | constraints of each mode, standing alone |
-| `tonopah_sre_audit.txt` | approved-list audit: every cell with its count, none off the list, SLVT 6.57% |
-| `tonopah_sre_power.txt` | idle-to-full ratio of standard-cell power, 13.87% (2.625 of 18.921 mW), with both windows |
+| `tonopah_sre_audit.txt` | approved-list audit: every cell with its count, none off the list, SLVT 6.40% |
+| `tonopah_sre_power.txt` | idle-to-full ratio of standard-cell power, 13.80% (2.603 of 18.855 mW), with both windows |
 | `MANIFEST.txt` | size and SHA-256 of each file, and the commit of the build |
 
-The read-back of r21's set passed: the abstract against the database, the
-netlist linked with the kit and the macros (56,740 instances, 712 ports),
+The read-back of r25's set passed: the abstract against the database, the
+netlist linked with the kit and the macros (57,012 instances, 712 ports),
 both constraint files in a plain OpenSTA session, and 1,372 port arcs a
 corner on the models against the block's own port timing without OCV,
 worst +3.7 ps at SS against a 5 ps plus 2% tolerance. The models carry no
@@ -238,7 +235,10 @@ each stage reads only committed files and the kit. Synthesis, placement,
 the clock trees and global route repeat exactly: the release runs r22 and
 r24, each from an empty folder, gave stage reports identical to r19's
 through global route (r22 also with identical routing guides and instance
-placements), and a
+placements). r25's netlist and its stage reports through placement match
+r24's, and a scratch build of the repair, clock tree and global route
+stages at r25's commit, started from r24's placement, gave stage reports
+identical to r25's. A
 rebuild of release 1.0 on another machine of the same kind gave
 global-route figures identical to r14's.
 
@@ -249,7 +249,8 @@ several threads, placed 24,933 vertical and 50,706 horizontal wires in r22
 against 24,944 and 50,808 in r19 (r24: 25,039 and 50,961), and from
 there the routes differ: r19 cleared its markers after 25 iterations,
 while r22 kept one short from the 20th iteration to the 57th and was
-stopped, and r24 kept four at its 30th. An
+stopped, and r24 kept four at its 30th. r25, with the pin buffers, cleared
+its markers at its 26th iteration; its router was run once. An
 earlier rerun of r14's global-route database (run record r16) had matched
 r14 for three iterations, which was the luck of the threads, not a
 guarantee. The rebuild of release 1.0 on another machine cleared its
@@ -283,11 +284,12 @@ that spread.
 - The timing models carry no OCV and take the longest path for each
   output, so the chip applies its own derate and times output hold from the
   integration notes or flat. No flat timing of two copies has been run.
-- Release 1.1 keeps 3,899 hold buffers (56,726 cells against the planned
-  48,000). 1,366 sit on the tap inputs, whose minimum input delay is 0, and
-  816 on register-to-register paths across unit gates, whose mean skew at
-  FF rose from 22 to 43 ps on the new tree (run record r18); the gated
-  branches are balanced only coarsely, and that cause was not pursued.
+- Release 1.1 keeps 3,851 hold buffers (56,998 cells against the planned
+  48,000, run r25). 1,343 sit on the tap inputs, whose minimum input delay
+  is 0, and 783 on register-to-register paths across unit gates, whose
+  mean skew at FF is 41.7 ps on the new tree (22 ps on release 1.0's,
+  run record r18). The gated branches are balanced only coarsely, and
+  that cause was not pursued.
 - The ECO's repair round keeps every wire it need not change (run record
   r17), but its detailed route still sweeps every tile of the die in its
   first two iterations, so it takes as long as the first route, and in
@@ -301,36 +303,30 @@ that spread.
 - Detailed routing does not repeat, even on one machine, and its figures
   spread between runs of one commit by about 4 ps of setup and 2 ps of
   hold (see Repeatability).
-- Detailed routing spends most of its iterations on M6 at the pin edge of
-  spectrum bank 4 (r14: 35 iterations, r19: 25). In the release run r22
-  one short there outlasted 57 iterations, and in r24 four markers there
-  outlasted 30, and the repair rounds cut them to three and then two
-  in 2 h 39 min. The pin-edge keep-outs did not reach the cause. Bank 4 is
-  mirrored, so its pins face east, and 47 of the 64 nets into its
-  wdata_in pins are shared with bank 2 and driven from the accumulator's
-  logic west of bank 4 (run record r24). They cross the bank on M6, the
-  only horizontal layer over the bank row, and drop to their M4 pins at
-  the pins' own rows next to the edge. On r19's route, 113 nets run on M6
-  within 1.1 um of that edge between y = 96 and 104 um (run record r22).
-  The bank orientations are fixed with the floorplan. A driver for each
-  bank in the bank's own pin channel would let the crossings land anywhere
-  in the channel instead of on the pin rows, and it was not tried, since
-  it changes placement and needs a whole run. Until then a release run
-  converges or not by the luck of the router's threads.
+- Until r24 the router's last markers lay on M6 at the pin edge of
+  spectrum bank 4, where nets from drivers behind the bank dropped to their
+  pin rows. The pin buffers removed that cause in r25. In r25 the markers
+  of the tenth iteration lay instead at the pin edge of FFT bank 0
+  (19 of 20), between nets into its data pins and u_window nets that cross
+  the bank on M6 over those pins. They were gone by the 20th iteration,
+  but no cure for such crossings was tried, and the router's convergence
+  there has been seen in one run only.
+- The selection of the macro pins that take a buffer (`flow/repair.tcl`)
+  has no test of its own. Its stage report and the route guides at bank 4
+  (run record r25) show its effect.
 - The route stage's repair rounds take 40 to 90 minutes each, since the
   router sweeps every tile of the die in its first iterations however few
   nets it routes (run records r23 and r24), so a run whose first route
-  keeps markers takes up to three hours more.
-- Margins are thin: hold +2.1 ps at SS, +4.7 ps at FF and +8.0 ps at TT,
-  setup +13.4 ps at SS. The worst SS hold is the input port scan_in[4]
-  into u_window/row_back1[106]_reg, which the ECO read as +4.1 ps at SS
-  where sign-off read +2.1 ps (run record r21). Run record r21 blamed the
-  port reference, which the clock-leaf swaps had moved after the ECO read
-  its constraints; reading them again after the swaps still gave +4.1 ps
-  (run record r23), so that is not the cause. Sign-off's own extraction
-  is the likelier one, and it was not measured. Twelve clock pins stay
+  keeps markers takes up to three hours more. r25 needed none.
+- Margins are thin: hold +4.6 ps at FF (u_fft/wpoint[48]_reg into FFT
+  bank 2's wdata_in[32]), +13.2 ps at TT and +19.0 ps at SS, and setup
+  +10.6 ps at SS (run r25). In r21 the ECO read the worst SS hold, at the
+  input port scan_in[4] into u_window/row_back1[106]_reg, as +4.1 ps where
+  sign-off read +2.1 ps. Reading the constraints again after the ECO's
+  clock-leaf swaps did not change it (run record r23), and sign-off's own
+  extraction, the likelier cause, was not measured. Twelve clock pins stay
   over the ECO's 60 ps at SS, behind buffers without a faster flavour,
-  though the worst at TT, where the limit of 60 ps applies, is 41.7 ps.
+  though the worst at TT, where the limit of 60 ps applies, is 51.2 ps.
 - The scan chains carry a third more wire (21,733 um against 16,390 um),
   the price of ordering them by clock gate.
 - The tree builder places no dummy loads with two corners loaded (CTS-0118),
@@ -346,9 +342,10 @@ check. It ends with a line that counts the passed and failed steps.
 
 To reach the hand-off set from a clean checkout:
 
-    make signoff        # whole flow, sign-off and own checks, 3 to 5 h
+    make signoff        # whole flow, sign-off and own checks, 2 h 36 min in r25
     make handoff        # build/handoff/ and its manifest
     make readback       # the views read back as the chip reads them
+    signoff run signoff/tonopah_sre.toml --release   # the release bars
 
 `make repair` builds the flow through placement repair into `build/flow/`,
 one database a stage. Stages are redone when the content of their inputs or
@@ -360,8 +357,9 @@ signoff/tonopah_sre.toml` and the own checks; `SIGNOFF_FLAGS=--record`
 also writes `runs/signoff.csv`. `flow/run_summary.py` prints a sign-off
 folder's main figures, as in the run records, `flow/hold_classes.tcl`
 counts hold buffers by endpoint class, `flow/hold_correlation.tcl`
-compares the stages' hold estimates with the routed block, and
-`flow/integration_figures.tcl` measures the integration notes' figures on
+compares the stages' hold estimates with the routed block,
+`flow/pin_edge_guides.tcl` counts the route guides by layer in a box such
+as a macro's pin edge, and `flow/integration_figures.tcl` measures the integration notes' figures on
 a finished build.
 
 The project needs these tools on the path: `signoff` (the machine's
