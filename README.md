@@ -54,6 +54,13 @@ buffers against 10,000, setup +10.6 ps at SS against +7.7 ps, and hold
 +4.6 ps at FF against the +3 ps asked. The RTL, the outline, the macro
 placement, the pins and the chains are those of release 1.0.
 
+Still open, with their reasons under Known weaknesses: the cause of the
+router's DRT-1231 stop at u_accum/read_select[1]_reg/SI, so the ECO's
+repair round stays off and the ECO mends by flavour swaps only; the
+router's convergence at FFT bank 0's pin edge, seen once; detailed
+routing's spread between runs of one commit; and the thin hold margin at
+FF (+4.6 ps).
+
 The RTL was frozen at commit e38f81b. It has changed once since, in commit
 e3cbb10, for a failing bench check written from the interface
 specification (section 3): with START on the edge that takes a word whose
