@@ -303,7 +303,12 @@ that spread.
   r19 it stopped on DRT-1231 at u_accum/read_select[1]_reg/SI after 20
   minutes. A repair round of the route stage on r19's route stopped on the
   same pin with no cell added, moved or changed (run record r23), so a new
-  cell is not the cause; the cause is not known. The ECO's round is off,
+  cell is not the cause; the cause is not known. One reading fits both
+  stops but was not tested: the router computes pin access again in a
+  session that reads a routed database, with the kept wires in place, so
+  a pin whose own wire or a neighbour's covers every candidate point gets
+  none, and a worker that rips up that pin's net then stops. In r23,
+  routing the net again freed the pin. The ECO's round is off,
   so the ECO mends only by flavour swaps, of data cells and of clock
   leaves (run record r21). The route stage's rounds route that pin's net
   again and try once more, which routed clean in r23.
