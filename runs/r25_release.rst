@@ -38,7 +38,7 @@ own (BUFx2_ASAP7_75t_R, named pinbuf_*), set 2.7 um in front of the pin
 before the repair stage's first command and kept from resizing and removal
 until global route is done. Clock pins, constants and port-driven pins keep
 their nets. The crossing nets now end on a buffer input in the channel,
-and each pin is fed by a short M4 run from the buffer beside it.
+and each pin's own net is a short one from the buffer beside it.
 
 The repair stage's report gives the buffers by macro:
 
@@ -59,8 +59,8 @@ FFT bank 3                    19           109      2        16
 
 The figures for the spectrum banks 0, 2 and 7, the capture memories and
 FFT banks 0 and 1 are for each macro. In all 430 buffers were added. After
-legalization bank 4's buffers stood at x = 131.33 to 132.84 um, 2.3 to
-3.8 um in front of its edge.
+the repair stage's legalization bank 4's buffers stood at x = 131.33 to
+132.84 um, 2.3 to 3.8 um in front of its edge.
 
 Global route judged the change before routing. The next table counts, by
 layer, the route guides that overlap the strip x = 128.0 to 129.6 um,
@@ -105,8 +105,9 @@ it (net6324 runs from its driver at x = 120.0 um to a load at 78.8 um, for
 instance). The other was an end-of-line keep-out on M4 between the nets of
 rdata_out[31] and rdata_out[33] of FFT bank 2 at its pin edge
 (x = 130.03 um), and it was the only marker of the 20th iteration. One
-marker was left from the 18th iteration to the 25th. The router reached no marker at its 26th
-iteration, after 89 minutes at a peak of 20.7 GB, and no repair round ran:
+marker was left from the 18th iteration to the 25th. The router reached
+no marker at its 26th iteration, after 89 minutes at a peak of 20.7 GB,
+and no repair round ran:
 
 ::
 
@@ -137,8 +138,8 @@ Detailed route                          25 iterations (r19)  26 iterations, 89 m
 ======================================  ===================  =====================
 
 The SS hold, which was the closest figure of r21 (+2.1 ps at the input
-port scan_in[4]), is +19.0 ps at the same endpoint in r25. The clock-pin slew at TT grew by
-9.5 ps and stays under its 60 ps limit.
+port scan_in[4]), is +19.0 ps at the same endpoint in r25. The clock-pin
+slew at TT grew by 9.5 ps and stays under its 60 ps limit.
 
 5 Hand-off and release
 ======================
