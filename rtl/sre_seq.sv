@@ -90,8 +90,10 @@ module sre_seq (
   logic [3:0] completions;
   logic       result_free;
   logic       run_over;
+  logic       result_held;
+  logic       report_pending;
 
-  assign result_free = ~res_valid & done_idle;
+  assign result_free = ~result_held & done_idle;
   assign run_over    = completions == snapshots & ~accum_busy & fft_idle;
 
   always_comb begin
@@ -127,7 +129,7 @@ module sre_seq (
   end
 
   assign unit_reset = core_reset | state == FLUSH;
-  assign core_busy  = state != IDLE | ~done_idle;
+  assign core_busy  = state != IDLE | ~done_idle | report_pending;
 
   // --------------------------------------------------------------------------
   // Unit clock enables
@@ -329,6 +331,12 @@ module sre_seq (
 
   // A result that finds res_valid still set waits in FINISH, so the estimate
   // stays busy and its report is sent only once the result is loaded.
+  //
+  // The port shows res_valid only while the core is out of reset, so no
+  // result is taken from the edge on which core_reset rises. The done report
+  // leaves one cycle after the load, and only if the core is still out of
+  // reset then, so that DONE follows only a result that res_valid presented.
+  // report_pending keeps the core busy in that cycle.
   logic [7:0] sequence_count;
   logic       result_load;
 
@@ -336,21 +344,31 @@ module sre_seq (
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      res_valid      <= 1'b0;
+      result_held    <= 1'b0;
       res_data       <= 64'd0;
       sequence_count <= 8'd0;
     end else if (result_load) begin
-      res_valid      <= 1'b1;
-      res_data       <= done_result;
+      result_held    <= 1'b1;
+      res_data       <= {sequence_count + 8'd1, result_hold};
       sequence_count <= sequence_count + 8'd1;
     end else if (res_ready) begin
-      res_valid      <= 1'b0;
+      result_held    <= 1'b0;
     end
   end
 
-  assign done_send            = result_load | (state == REPORT_ABORT & done_idle);
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      report_pending <= 1'b0;
+    end else begin
+      report_pending <= result_load;
+    end
+  end
+
+  assign res_valid = result_held & ~core_reset;
+
+  assign done_send            = (report_pending & ~core_reset) | (state == REPORT_ABORT & done_idle);
   assign done_aborted         = state == REPORT_ABORT;
-  assign done_result          = {sequence_count + 8'd1, result_hold};
+  assign done_result          = res_data;
   assign done_frame_cycles    = frame_longest;
   assign done_snapshot_cycles = snapshot_longest;
 
