@@ -302,6 +302,44 @@ module control_tb;
   end
 
   // --------------------------------------------------------------------------
+  // Result port across a core reset
+  // --------------------------------------------------------------------------
+
+  // Rising clk edges are counted from the fall of rst_n, edge 1 being the
+  // first edge after it. A result may still be shown at edge 2, but from
+  // edge 3 on the port must stay empty while rst_n is low.
+  bit          fall_watch = 1'b0;
+  longint      fall_time = 0;
+  longint      fall_base = 0;
+  int          fall_edges = 0;
+  longint      clk_edges = 0;
+  longint      peak_edge = 0;
+  bit          peak_seen = 1'b0;
+  bit          result_shown = 1'b0;
+  longint      shown_edge = 0;
+  logic [63:0] shown_data;
+
+  always @(posedge clk) begin
+    clk_edges++;
+    if (dut.peak_go) begin
+      peak_edge = clk_edges;
+      peak_seen = 1'b1;
+    end
+    if (fall_watch && !rst_n && $time > fall_time) begin
+      fall_edges++;
+      if (fall_edges >= 3) begin
+        check(!res_valid, $sformatf("res_valid 1 at edge %0d after rst_n fell", fall_edges));
+        check(!(res_valid && res_ready), $sformatf("result taken at edge %0d after rst_n fell", fall_edges));
+      end
+    end
+    if (fall_watch && res_valid && !result_shown && fall_edges <= 2) begin
+      result_shown = 1'b1;
+      shown_edge   = clk_edges;
+      shown_data   = res_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Datapath monitor
   // --------------------------------------------------------------------------
 
@@ -505,6 +543,32 @@ module control_tb;
   task automatic settle();
     clk_cycles(12);
     hclk_cycles(8);
+  endtask
+
+  // Drops rst_n after the given delay and holds it for the given number of
+  // clk cycles. A ready_edge of 2 or 3 holds res_ready at 1 from that edge on.
+  task automatic watched_core_reset(input int delay, input int cycles, input int ready_edge);
+    #(delay);
+    fall_edges = 0;
+    fall_time  = $time;
+    fall_base  = clk_edges;
+    rst_n      = 1'b0;
+    @(posedge clk);
+    #1;
+    if (ready_edge == 2) begin
+      force_take = 1'b1;
+    end
+    @(posedge clk);
+    #1;
+    check(!res_valid, "res_valid 1 just after edge 2");
+    if (ready_edge == 3) begin
+      force_take = 1'b1;
+    end
+    clk_cycles(cycles - 2);
+    #($urandom_range(1, 2 * CLK_HALF - 2));
+    rst_n             = 1'b1;
+    force_take        = 1'b0;
+    sequence_expected = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1054,6 +1118,120 @@ module control_tb;
       check(!error && value == dut.u_accum.spectrum[0][9], "read-back after a fabric reset mid-read");
     end
     run_estimate(2, 9'd20, 9'd30);
+
+    // ------------------------------------------------------------------------
+    begin_test("core reset with a result on the port");
+    begin
+      int phases [10];
+      phases     = '{0, 1, 2, CLK_HALF, 2 * CLK_HALF - 2, 2 * CLK_HALF - 1, 0, 0, 1, 2 * CLK_HALF - 1};
+      phases[6]  = $urandom_range(3, 2 * CLK_HALF - 3);
+      consume    = 1'b0;
+      fall_watch = 1'b1;
+      configure(1, 9'd12, 9'd120, 3'd0, 24'd0);
+      for (int k = 0; k < 10; k++) begin
+        write32(STATUS_CLEAR, 32'hE);
+        start();
+        wait_status(DONE | BUSY, DONE, 400, reached);
+        check(reached && res_valid, "result not held on the port");
+        clk_cycles($urandom_range(1, 20));
+        @(posedge clk);
+        watched_core_reset(phases[k], RST_MIN_CLK, (k < 7) ? 3 : 2);
+        settle();
+        check(!res_valid, "res_valid after a core reset");
+        read_status(status);
+        check((status & (BUSY | CORE_RESET | DONE)) == DONE, $sformatf("STATUS 0x%02h after a core reset", status));
+        write32(STATUS_CLEAR, 32'hE);
+      end
+      fall_watch = 1'b0;
+      consume    = 1'b1;
+      run_estimate(1, 9'd1, 9'd510);
+    end
+
+    // ------------------------------------------------------------------------
+    begin_test("core reset in every cycle around a result load");
+    // rst_n falls in the cycle before edge R + offset, R being the first edge
+    // that would show res_valid. The result is then shown by edge 2 exactly
+    // for offsets from -1 on. A shown result may end with DONE or ABORTED.
+    begin
+      int          rise_delay;
+      int          offset;
+      int          delay;
+      int          shown_count;
+      int          hidden_count;
+      int          shown_done_count;
+      longint      search_end;
+      longint      target;
+      logic [31:0] result_lo;
+      logic [31:0] result_hi;
+
+      // The stand-in search draws its length at peak_go, so the load edge is
+      // predicted from that count and the distance measured here
+      configure(1, 9'd14, 9'd140, 3'd0, 24'd0);
+      write32(STATUS_CLEAR, 32'hE);
+      fall_edges   = 0;
+      result_shown = 1'b0;
+      peak_seen    = 1'b0;
+      fall_watch   = 1'b1;
+      start();
+      wait (peak_seen);
+      #1;
+      search_end = peak_edge + longint'(dut.u_peak.last_step);
+      wait (result_shown);
+      rise_delay = int'(shown_edge - search_end);
+      $display("res_valid rises %0d clk edges after the search count ends", rise_delay);
+      wait_status(DONE | BUSY, DONE, 400, reached);
+      check(reached, "estimate before the sweep did not finish");
+      sequence_expected++;
+      write32(STATUS_CLEAR, 32'hE);
+
+      // Offsets -8 to 4, then -2 seven more times and -1 three more times
+      shown_count      = 0;
+      hidden_count     = 0;
+      shown_done_count = 0;
+      for (int k = 0; k < 23; k++) begin
+        offset       = (k < 13) ? k - 8 : (k < 20) ? -2 : -1;
+        fall_edges   = 0;
+        result_shown = 1'b0;
+        peak_seen    = 1'b0;
+        start();
+        wait (peak_seen);
+        #1;
+        target = peak_edge + longint'(dut.u_peak.last_step) + longint'(rise_delay) - 1 + longint'(offset);
+        check(target > clk_edges, $sformatf("offset %0d already passed", offset));
+        wait (clk_edges >= target);
+        delay = $urandom_range(1, 2 * CLK_HALF - 1);
+        watched_core_reset(delay, RST_MIN_CLK, 0);
+        settle();
+        read_status(status);
+        $display("offset %0d, fall %0d ps after the edge: %s, STATUS 0x%02h", offset, delay,
+                 result_shown ? $sformatf("res_valid at edge %0d", shown_edge - fall_base) : "no result shown", status);
+
+        check(result_shown == (offset >= -1),
+              $sformatf("offset %0d: result %0s by edge 2, load edge mispredicted", offset, result_shown ? "shown" : "not shown"));
+        check(((status & DONE) != 0) != ((status & ABORTED) != 0), "not exactly one of DONE and ABORTED");
+        check((status & DONE) == 0 || result_shown, "DONE for a result that res_valid never showed");
+        check((status & (BUSY | CORE_RESET)) == 0, $sformatf("STATUS 0x%02h after a core reset", status));
+        if ((status & DONE) != 0 && result_shown) begin
+          read32(RESULT_LO, result_lo);
+          read32(RESULT_HI, result_hi);
+          check({result_hi, result_lo} == shown_data,
+                $sformatf("RESULT 0x%08h_%08h, port showed 0x%016h", result_hi, result_lo, shown_data));
+        end
+
+        if (result_shown) begin
+          shown_count++;
+          shown_done_count += int'((status & DONE) != 0);
+        end else begin
+          hidden_count++;
+        end
+        write32(STATUS_CLEAR, 32'hE);
+      end
+      $display("%0d resets with the result shown by edge 2 (%0d of them with DONE), %0d without", shown_count,
+               shown_done_count, hidden_count);
+      check(shown_count > 0 && hidden_count > 0, "sweep missed the load");
+      fall_watch = 1'b0;
+      run_estimate(1, 9'd1, 9'd510);
+    end
 
     // ------------------------------------------------------------------------
     begin_test("summary");
