@@ -61,6 +61,8 @@ scan shift both clocks run at 10 ns and every functional port has 30% of the
 period as its input or output delay. In functional operation scan_en and
 scan_mode must be 0.
 
+Either clock can run slower than its rated period, at any ratio to the other.
+
 3 Tap
 =====
 
@@ -69,10 +71,18 @@ fields {XI, XQ, YI, YQ}, each a signed 8-bit value, and sample 0 is the
 earliest. A word is taken on a rising edge of clk where tap_valid is 1.
 
 The block counts the valid words from the end of the core reset, starting
-at 0. A snapshot always starts at a word whose count is a multiple of 64 and
-holds that word and the next 63 valid words. Words outside a snapshot, and
-all words while no estimate runs, are ignored. There is no back-pressure on
-the tap.
+at 0. The first word counted is the one taken on the third clk edge after
+rst_n rises. A snapshot always starts at a word whose count is a multiple
+of 64 and holds that word and the next 63 valid words. Words outside a
+snapshot, and all words while no estimate runs, are ignored. There is no
+back-pressure on the tap.
+
+The first snapshot of an estimate starts at the first word whose count is a
+multiple of 64 and that is taken on or after the fifth clk edge after the
+hclk edge that ends the START write, or the sixth where the start request
+crosses one clk edge late. A boundary word on the fourth edge or earlier is
+skipped. The block specification (section 5.2) gives when later snapshots
+are armed.
 
 4 Result port
 =============
@@ -128,21 +138,24 @@ An ERROR takes two cycles as AHB-Lite requires: ahb_hreadyout is 0 with
 ahb_hresp 1 in the first cycle, and both are 1 in the second. A failed
 transfer has no effect.
 
-Reads return the whole 32-bit register whatever ahb_hsize. A byte or
-halfword write changes only the bytes that ahb_haddr[1:0] and ahb_hsize
-select. Bursts are served beat by beat, and ahb_hburst, ahb_hprot and
-ahb_hmastlock are ignored. A misaligned halfword or word address is treated
-as aligned by dropping the low address bits of the size.
+The subordinate is little-endian: byte a of a word is ahb_hwdata[8a+7:8a]
+and ahb_hrdata[8a+7:8a]. Reads return the whole 32-bit register whatever
+ahb_hsize. A byte or halfword write changes only the bytes that
+ahb_haddr[1:0] and ahb_hsize select. Bursts are served beat by beat, and
+ahb_hburst, ahb_hprot and ahb_hmastlock are ignored. A misaligned halfword
+or word address is treated as aligned by dropping the low address bits of
+the size.
 
 5.2 Spectrum read-back
 ----------------------
 
 A read at offset 0x800 + 4b returns the 32-bit value of bin b (0 to 511) of
 trial READBACK_TRIAL from the last estimate. The read sends a request to the
-core, and ahb_hreadyout stays 0 until the value has returned, about ten hclk
-cycles. A read while BUSY is 1 or CORE_RESET is 1 ends at once with ERROR and
-sends nothing. After a core reset the spectra are undefined until the next
-estimate ends.
+core, and ahb_hreadyout stays 0 until the value has returned. At the rated
+clocks that takes 7 wait states, or 8 for a read that follows another at
+once, and never more than 7 hclk plus 12 clk cycles. A read while BUSY is 1
+or CORE_RESET is 1 ends at once with ERROR and sends nothing. After a core
+reset or an ABORT the spectra are undefined until the next estimate ends.
 
 6 Registers
 ===========
@@ -159,7 +172,8 @@ Offset  Name             Type  Reset         Fields
 0x008   CTRL             WO    0             [0] START, [1] ABORT (write 1 to act), reads 0
 0x00C   STATUS           RO    0             [0] BUSY, [1] DONE, [2] REFUSED, [3] ABORTED,
                                              [4] CORE_RESET
-0x010   STATUS_CLEAR     WO    0             write 1 to [3:1] to clear DONE, REFUSED, ABORTED
+0x010   STATUS_CLEAR     WO    0             write 1 to [3:1] to clear DONE, REFUSED, ABORTED,
+                                             reads 0
 0x014   IRQ_ENABLE       RW    0             [3:1] enables for DONE, REFUSED, ABORTED
 0x018   SNAPSHOTS        RW    0x0000_0001   [3:0] snapshot count, 1 to 8
 0x01C   BIN_RANGE        RW    0x01FE_0001   [8:0] lo, [24:16] hi
@@ -204,6 +218,22 @@ When the result is loaded on res_data with res_valid 1, the fabric side
 copies it into RESULT_LO and RESULT_HI with FRAME_CYCLES and
 SNAPSHOT_CYCLES, sets DONE and clears BUSY.
 
+The latencies in the next table bound an estimate for a testbench that must
+call a hang. N = hi - lo + 1 is the number of bins searched, and the last
+word is the one that the clk edge takes as word 64 of the last snapshot.
+res_valid rises that late only if the result port is free.
+
+==========================================  =================  =================
+Interval, at most                           LANES = 4          LANES = 2
+==========================================  =================  =================
+last word to res_valid 1, one snapshot      6,857 + 4N clk     8,008 + 4N clk
+last word to res_valid 1, two or more       7,475 + 4N clk     8,630 + 4N clk
+res_valid 1 to DONE and BUSY 0              1 clk + 4 hclk     1 clk + 4 hclk
+res_valid 1 to irq 1, DONE enabled          1 clk + 5 hclk     1 clk + 5 hclk
+==========================================  =================  =================
+
+At N = 510 the first two rows give 8,897 and 9,515 clk cycles at LANES = 4.
+
 START is accepted only if all of the following hold: BUSY is 0, CORE_RESET is
 0, 1 <= SNAPSHOTS <= 8, 1 <= lo <= hi <= 510 and every trial delay is at most
 32. Otherwise it is refused: REFUSED is set and nothing else changes.
@@ -227,6 +257,11 @@ ABORT while BUSY                                  the estimate stops, no result,
 ABORT while not BUSY                              no effect
 ABORT while a finished result waits for the       the waiting result is discarded, ABORTED set,
 result port                                       the result on the port stays
+ABORT that meets the load of the result           exactly one of DONE (the result on the port and
+                                                  copied into RESULT_LO and RESULT_HI) and
+                                                  ABORTED (no result); an ABORT that reaches the
+                                                  core after the result is loaded, while BUSY is
+                                                  still 1 from a handshake, has no effect
 START in the hclk cycles right after DONE         refused while BUSY is still 1 from the done
                                                   handshake, taken after; either outcome is
                                                   allowed
@@ -240,12 +275,17 @@ new result while res_valid is 1 and not taken     the new result waits in the co
 DONE set while another flag is being cleared      a flag set and cleared in one cycle stays set
 AHB transfer while hresetn is 0                   ahb_hreadyout 1; the manager drives IDLE as
                                                   AHB-Lite requires in reset
-AHB transfer in the two hclk cycles after         served as usual, because the reset acts only
-hresetn falls                                     after its synchronizer
+transfer in its data phase when hresetn falls     ends with ahb_hreadyout 1 and OKAY, read data
+                                                  undefined; a START written then may or may not
+                                                  start an estimate, which then runs as after a
+                                                  fabric reset alone
 AHB transfer after hresetn rises, while the       held with ahb_hreadyout 0 and served when the
 fabric logic is still in reset                    reset ends
-AHB access while rst_n is 0                       register file served as usual, CORE_RESET 1,
-                                                  START refused, read-back ERROR
+AHB access while CORE_RESET is 1                  register file served as usual, START refused,
+                                                  read-back ERROR
+START or spectrum read after rst_n falls,         START accepted, then aborted (ABORTED set, no
+before CORE_RESET reads 1                         result); a read ends with ERROR, or with OKAY
+                                                  and the bin value
 tap words during a core reset                     ignored, not counted
 ================================================  ===============================================
 
@@ -265,13 +305,20 @@ rst_n alone    64 clk cycles and 8 hclk cycles      the estimate is aborted (ABO
                                                     res_valid is 0 from the second clk edge
                                                     after rst_n falls, SEQUENCE restarts, the
                                                     tap count restarts; the register file is
-                                                    kept
+                                                    kept; an estimate whose done handshake
+                                                    meets the reset ends with exactly one of
+                                                    DONE and ABORTED, and with DONE only for a
+                                                    result that res_valid presented
 hresetn alone  16 hclk cycles and 8 clk cycles      the register file returns to its reset values;
                                                     a running estimate finishes, its result is
                                                     loaded on the result port, and BUSY reads 1
                                                     until it has finished
 both           the longer of the two                the state after power-up
 =============  ===================================  ================================================
+
+A result that res_valid first presents in the cycle before the second clk
+edge after rst_n falls can end with ABORTED, even where it is taken on that
+edge.
 
 After a fabric reset alone, the result of an estimate that was running is
 delivered on res_data, and also copied into RESULT_LO and RESULT_HI with DONE

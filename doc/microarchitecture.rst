@@ -151,6 +151,13 @@ sre_peak drives the probe port through seq, and ends with peak_done and
 peak_result[55:0], bits 55:0 of the result word. seq adds the sequence count
 in bits 63:56 and loads the result port.
 
+The port shows res_valid only while core_reset is 0, so the result register
+drives res_valid through one gate with the reset synchronizer's output. A
+result loaded on the edge at which the core reset begins is therefore never
+shown, and to keep DONE from reporting it, the done event leaves one cycle
+after the load and only while core_reset is still 0. seq stays busy in that
+cycle.
+
 seq drives the capture with snap_go, a pulse that arms the capture of one
 snapshot, and sre_capture answers with snap_done after writing row 63.
 sre_window reads the snapshot memories through sre_capture with rd_en and

@@ -279,6 +279,20 @@ steady state a snapshot therefore finishes every eight frame periods, at most
 the unload of its last frame ends. The first snapshot of an estimate adds its
 capture, and the estimate adds the last unload and the peak search.
 
+With the tap at line rate, the capture of a later snapshot is armed the
+number of clk cycles in the next table after the edge that takes the last
+word of the snapshot before. The snapshot starts at the first word whose
+count is a multiple of 64 taken on or after that point. From the third
+snapshot on, the figure is eight frame periods less 63 cycles, less the
+cycles that the snapshot before waited for its boundary word.
+
+===================  ===============  ===============
+Snapshot             LANES = 4        LANES = 2
+===================  ===============  ===============
+second               5,823            6,843
+third and later      6,378 to 6,441   7,402 to 7,465
+===================  ===============  ===============
+
 The block measures the longest frame period and the longest snapshot period
 of each estimate. The frame period is counted between the first load writes
 of consecutive frames of one snapshot. Both figures are read from
@@ -291,8 +305,8 @@ An accepted START copies the configuration into fabric-side shadow
 registers, which the core copies when the start request arrives and which
 change only at the next accepted START. The core runs the snapshots, the
 trial loop and the peak search, loads the result on the result port and
-then sends a done event with the result, FRAME_CYCLES and SNAPSHOT_CYCLES
-to the fabric side. A result that ends while the previous one has not been
+one cycle later, if the core is still out of reset, sends a done event with
+the result, FRAME_CYCLES and SNAPSHOT_CYCLES to the fabric side. A result that ends while the previous one has not been
 taken waits in the core with BUSY set. ABORT flushes every unit. A spectrum
 read-back is a request and acknowledge through the crossing, served only
 while no estimate runs. The rules seen by software are in the interface
@@ -420,8 +434,9 @@ die                                            220.158 x 122.310 um
 die area                                       26,927.5 um2
 =============================================  ================
 
-The core width is a multiple of the site width and its height a multiple of
-the row height, so the die ratio is 1.7996.
+The die of 220.158 x 122.310 um has the ratio 1.8000. The core width is a
+multiple of the site width and its height a multiple of the row height, so
+the core of 215.838 x 117.990 um has the ratio 1.829.
 
 The figures are those of the netlist at RTL freeze (commit e38f81b). The
 outline is fixed at that point: the flow holds the die as 220.158 x

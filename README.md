@@ -281,9 +281,7 @@ that spread.
   8-bit operands (proved in `tests/proofs`) and are excluded from coverage,
   as are the state machines' default arms. The REPORT_ABORT branch with the
   done bundle busy is reached only with hclk slowed to 40 MHz for one phase
-  of a bench run. The interface specification leaves open what an ABORT
-  does between the load of a result and DONE, and the bench avoids that
-  case.
+  of a bench run.
 - The four-state check reads the FFT and tone units through Yosys, since
   Icarus Verilog cannot compile them.
 - The macros have only typical Liberty views, derated by 10%, so every
