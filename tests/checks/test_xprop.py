@@ -36,7 +36,7 @@ class Xprop(unittest.TestCase):
                               capture_output=True, text=True, cwd=ROOT)
 
     def test_result_valid_left_out_of_reset_fails(self):
-        result = self.run_with_copy("sre_seq.sv", "      res_valid      <= 1'b0;\n      res_data ",
+        result = self.run_with_copy("sre_seq.sv", "      result_held    <= 1'b0;\n      res_data ",
                                     "      res_data ")
         self.assertEqual(result.returncode, 1, result.stdout)
         self.assertIn("UNKNOWN res_valid", result.stdout)
