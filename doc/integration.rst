@@ -14,12 +14,12 @@ tonopah_sre is the symbol-rate estimator of one optical carrier, delivered as
 a hard block of 220.158 x 122.310 um in ASAP7. The dual-carrier DSP places two
 copies, which are independent of each other (section 2.4).
 
-Every figure in these notes comes from run r25 at commit 114f22f, the release
-run of release 1.1, whose sign-off passed. It ran every stage in an empty
+Every figure in these notes comes from run r26 at commit ae1ea2b, the release
+run of release 1.2, whose sign-off passed. It ran every stage in an empty
 build folder, from synthesis through routing, extraction and the ECO to the
 final views and sign-off. The hand-off set was then collected at commit
-b2b7074, which adds only the run's recorded figures and pictures, so it holds
-the views of run r25's final database. The port arcs were read from the run's
+9e084dd, which adds only tests, documents and the run's recorded figures and
+pictures, so it holds the views of run r26's final database. The port arcs were read from the run's
 SS and FF timing models, and the clock arrivals, port slacks and hold slacks
 were measured with OpenSTA on its final database and SPEF under the
 functional constraints, one corner a session. Power, IR drop and the
@@ -113,34 +113,34 @@ and both run at 10 ns in scan shift. The insertion delay of each clock from
 its pin to the register clock pins is given in the next table, in ps. Each
 register's arrival is taken midway between its early and late arrival, as
 sign-off takes it, and the macro clock pins are left out. The port registers
-are the 606 registers on clk and 216 on hclk that a port reaches through
+are the 607 registers on clk and 216 on hclk that a port reaches through
 combinational logic.
 
 =====  ======  =====  =====  ===============  ==========  ===============
 Clock  Corner  Drive  Mean   Range            Port mean   Port range
 =====  ======  =====  =====  ===============  ==========  ===============
-clk    SS      none   428.6  357.7 to 468.9   420.4       400.6 to 453.2
-clk    FF      none   257.3  213.0 to 284.4   253.0       240.0 to 278.4
-hclk   SS      none   132.4  123.3 to 139.8   131.7       125.1 to 137.5
-hclk   FF      none    79.7   71.7 to  84.0    79.9        73.3 to  84.0
-clk    SS      BUFx4  485.6  414.7 to 525.9   477.6       457.6 to 512.9
-clk    FF      BUFx4  279.5  235.1 to 306.5   275.3       262.1 to 302.2
-hclk   SS      BUFx4  174.7  165.6 to 182.0   174.0       167.4 to 179.8
-hclk   FF      BUFx4   97.2   89.1 to 101.5    97.4        90.7 to 101.5
+clk    SS      none   445.6  351.7 to 500.7   432.5       412.0 to 480.9
+clk    FF      none   266.7  209.1 to 300.4   260.2       246.5 to 289.8
+hclk   SS      none   133.1  129.5 to 138.2   133.1       129.5 to 138.2
+hclk   FF      none    80.4   75.3 to  86.0    80.8        75.3 to  86.0
+clk    SS      BUFx4  501.0  407.1 to 556.0   488.1       467.4 to 536.2
+clk    FF      BUFx4  288.4  230.8 to 322.1   282.0       268.1 to 313.0
+hclk   SS      BUFx4  178.3  174.6 to 183.4   178.3       174.6 to 183.4
+hclk   FF      BUFx4   99.0   93.8 to 104.6    99.4        93.8 to 104.6
 =====  ======  =====  =====  ===============  ==========  ===============
 
 The rows without a driver start from an edge with no transition at the pin,
 as the timing models do. The BUFx4 rows use the sign-off constraints, which
-drive every port with BUFx4_ASAP7_75t_R. On run r25 their four means
-are exactly the clock arrivals that sign-off reported (485.6, 279.5, 174.7
-and 97.2 ps). The driver's delay and slew make the difference, 57.0 ps on
+drive every port with BUFx4_ASAP7_75t_R. On run r26 their four means
+are exactly the clock arrivals that sign-off reported (501.0, 288.4, 178.3
+and 99.0 ps). The driver's delay and slew make the difference, 55.4 ps on
 clk at SS.
 
 The timing models carry the insertion delay as clock tree path arcs on the
 clock pins, which are the earliest and latest register arrival from an ideal
-edge without the OCV derate. For a rising edge they span 348.8 to 475.3 ps at
-SS and 208.7 to 287.6 ps at FF on clk, and 119.9 to 143.6 ps and 70.1 to
-85.3 ps on hclk.
+edge without the OCV derate. For a rising edge they span 343.2 to 507.1 ps at
+SS and 204.9 to 303.7 ps at FF on clk, and 125.8 to 140.6 ps and 73.5 to
+87.4 ps on hclk.
 
 3.2 Clock arrival at the block
 ------------------------------
@@ -149,8 +149,8 @@ The port budgets of the interface specification (section 2) count from the
 mean clock arrival at the port registers. The constraints take as reference
 the register nearest the mean arrival over all registers of the clock, and
 sign-off holds every port register within 5% of the period of that mean
-(47 ps on clk, 125 ps on hclk). In run r25 the port registers lie -28.0 to
-+27.3 ps from it on clk and -7.3 to +5.1 ps on hclk at SS.
+(47 ps on clk, 125 ps on hclk). In run r26 the port registers lie -33.7 to
++35.1 ps from it on clk and -3.7 to +5.1 ps on hclk at SS.
 
 The chip's clock tree must therefore balance each clock pin of the block as a
 sink whose own insertion delay is the block's mean from the pin (the rows
@@ -188,6 +188,11 @@ alone returns the registers to their reset values, while a running estimate
 finishes and delivers its result on the result port. The interface
 specification (sections 7.2 and 8) gives the full behaviour.
 
+res_valid is the result register gated by the output of the core reset
+synchronizer, so that it falls on the second clk edge. Its clock-to-output
+therefore runs from either flop (section 4), and the synchronizer's second
+flop counts as a port register (section 3.2).
+
 4 Port timing
 =============
 
@@ -211,14 +216,14 @@ The tap and result port arcs are given in the next table.
 ===============  =====  ===============  ==============  ==============
 Ports            Clock  Arc              SS              FF
 ===============  =====  ===============  ==============  ==============
-tap_data[511:0]  clk    setup            -234.4          -161.9
-tap_data[511:0]  clk    hold             359.2           220.7
-tap_valid        clk    setup            -280.8          -190.5
-tap_valid        clk    hold             324.5           214.3
-res_ready        clk    setup            -253.5          -180.7
-res_ready        clk    hold             304.8           206.6
-res_valid        clk    clock to output  665.1 to 665.2  387.4 to 389.2
-res_data[63:0]   clk    clock to output  569.8 to 710.8  334.1 to 406.0
+tap_data[511:0]  clk    setup            -252.3          -166.8
+tap_data[511:0]  clk    hold             368.6           225.8
+tap_valid        clk    setup            -285.5          -191.9
+tap_valid        clk    hold             323.7           214.6
+res_ready        clk    setup            -274.9          -173.5
+res_ready        clk    hold             319.3           194.7
+res_valid        clk    clock to output  746.4 to 788.7  424.4 to 439.1
+res_data[63:0]   clk    clock to output  610.3 to 737.2  358.2 to 420.8
 ===============  =====  ===============  ==============  ==============
 
 The AHB-Lite and interrupt arcs are given in the next table. The block does
@@ -228,13 +233,13 @@ ahb_hwdata, so those 23 inputs have no arc and no load.
 ================  =======  ===============  ==============  ==============
 Ports             Clock    Arc              SS              FF
 ================  =======  ===============  ==============  ==============
-ahb_* inputs      hclk     setup            277.2           131.7
-ahb_* inputs      hclk     hold             101.9           65.1
-ahb_hrdata[31:0]  hclk     clock to output  689.2 to 892.5  358.8 to 466.7
-ahb_hreadyout     hclk     clock to output  568.6 to 578.0  301.1 to 303.0
-ahb_hreadyout     hresetn  combinational    162.9 to 166.8  86.5 to 92.5
-ahb_hresp         hclk     clock to output  613.2 to 619.5  319.7 to 323.7
-irq               hclk     clock to output  312.7 to 312.8  172.4 to 173.1
+ahb_* inputs      hclk     setup            283.7           133.2
+ahb_* inputs      hclk     hold             96.5            61.8
+ahb_hrdata[31:0]  hclk     clock to output  669.9 to 894.2  353.4 to 466.8
+ahb_hreadyout     hclk     clock to output  588.3 to 598.1  310.1 to 312.9
+ahb_hreadyout     hresetn  combinational    179.0 to 182.1  93.7 to 100.7
+ahb_hresp         hclk     clock to output  632.5 to 633.9  329.1 to 331.1
+irq               hclk     clock to output  329.4 to 333.4  181.4 to 182.0
 ================  =======  ===============  ==============  ==============
 
 The scan and reset arcs are given in the next table. They are those of the
@@ -246,33 +251,33 @@ stage, and the chip can treat them as asynchronous.
 ===============  =====  ===============  ==============  ==============
 Ports            Clock  Arc              SS              FF
 ===============  =====  ===============  ==============  ==============
-scan_in[14:0]    clk    setup            -265.7          -157.7
-scan_in[14:0]    clk    hold             374.7           220.1
-scan_in[15]      hclk   setup            0.2             -4.6
-scan_in[15]      hclk   hold             59.5            29.5
-scan_out[14:0]   clk    clock to output  566.1 to 747.4  325.0 to 430.0
-scan_out[15]     hclk   clock to output  335.7 to 336.5  184.2 to 184.8
-rst_n            clk    setup            -354.8          -225.8
-hresetn          hclk   setup            -78.3           -55.5
+scan_in[14:0]    clk    setup            -291.7          -184.6
+scan_in[14:0]    clk    hold             389.0           233.6
+scan_in[15]      hclk   setup            -23.9           -20.1
+scan_in[15]      hclk   hold             80.3            43.3
+scan_out[14:0]   clk    clock to output  551.5 to 762.1  317.2 to 440.1
+scan_out[15]     hclk   clock to output  331.9 to 333.3  181.2 to 181.9
+rst_n            clk    setup            -347.3          -209.3
+hresetn          hclk   setup            -78.1           -56.5
 ===============  =====  ===============  ==============  ==============
 
 Each output has one clock-to-output table, built from its longest path, so
 a hold analysis on the model takes the longest path as well and is
 optimistic at the outputs. The chip must time hold at the outputs with the
 block's shortest clock-to-output, given in the next table in ps (with OCV
-and without a port driver, on run r25's final views), or flat.
+and without a port driver, on run r26's final views), or flat.
 
 ===================  =====  =====  =====
 Outputs              Clock  SS     FF
 ===================  =====  =====  =====
-ahb_hrdata[31:0]     hclk   297.1  162.6
-ahb_hreadyout        hclk   308.4  174.0
-ahb_hresp            hclk   316.9  176.5
-irq                  hclk   288.3  159.6
-res_data[63:0]       clk    529.3  311.7
-res_valid            clk    615.4  359.6
-scan_out[14:0]       clk    526.3  304.5
-scan_out[15]         hclk   309.2  170.9
+ahb_hrdata[31:0]     hclk   295.3  162.4
+ahb_hreadyout        hclk   293.7  164.7
+ahb_hresp            hclk   330.1  182.6
+irq                  hclk   304.8  168.3
+res_data[63:0]       clk    565.1  332.9
+res_valid            clk    649.7  376.9
+scan_out[14:0]       clk    514.0  297.2
+scan_out[15]         hclk   303.4  167.0
 ===================  =====  =====  =====
 
 make readback reads the hand-off set back as the chip would: the abstract
@@ -283,9 +288,9 @@ the models against the block's own at SS and FF, both without OCV, within
 5 ps plus 2%. Output hold is listed there as not judged, for the reason
 above.
 
-In the SS model the other input pins load their drivers with 0.7 to 4.9 fF,
-scan_en with 9.8 fF, scan_mode with 30.6 fF, clk with 12.4 fF and hclk with
-4.3 fF. Output transitions at 10 fF are at most 66 ps at SS and 31 ps at FF.
+In the SS model the other input pins load their drivers with 0.7 to 5.9 fF,
+scan_en with 0.7 fF, scan_mode with 27.9 fF, clk with 11.3 fF and hclk with
+5.6 fF. Output transitions at 10 fF are at most 66 ps at SS and 31 ps at FF.
 
 5 Power
 =======
@@ -294,7 +299,7 @@ scan_en with 9.8 fF, scan_mode with 30.6 fF, clk with 12.4 fF and hclk with
 ----------
 
 The supply pins are the block's M9 straps, listed in the next table as they
-stand in the final database of run r25, which has them where run r14 had them.
+stand in the final database of run r26, which has them where run r14 had them.
 They run north to south, 1.6 um wide, from y = 2.151 um to y = 120.159 um, and
 VDD and VSS alternate every 5 um.
 
@@ -316,9 +321,10 @@ north and south edges.
 5.2 IR drop
 -----------
 
-Sign-off of run r25 found a worst static drop of 1.63% of the 0.7 V supply
-(11.4 mV) on VSS and 1.61% (11.3 mV) on VDD, both at spectrum banks near the
-north edge, at the full-load power of section 5.3. The sign-off configuration
+Sign-off of run r26 found a worst static drop of 1.79% of the 0.7 V supply
+(12.5 mV) on VDD and 1.65% (11.5 mV) on VSS, both at the clock buffer
+clkbuf_4_1_0_clk_regs between the spectrum banks near the north edge, at the
+full-load power of section 5.3. The sign-off configuration
 names no supply sources, so sign-off fed each net over its pins on M9. All 21
 VDD and 22 VSS straps were thus held at the ideal rail along their whole
 length. The figures are estimates, because they rest on the macro power of
@@ -326,7 +332,7 @@ section 5.3.
 
 The block's drop and the drop of the chip's grid add, and the 3% limit of the
 specification holds for their sum. The chip's own grid therefore keeps 3%
-less 1.63%, that is 1.37%, and should be designed to about 1.3% (9 mV),
+less 1.79%, that is 1.21%, and should be designed to about 1.2% (8 mV),
 measured as the worst departure of any point of the block's straps from the
 ideal rail. The block's figure holds only with every strap fed along its
 length, and a strap fed from one end gives more drop inside the block.
@@ -334,7 +340,7 @@ length, and a strap fed from one end gives more drop inside the block.
 5.3 Power
 ---------
 
-The power of one copy at TT in run r25 is given in the next table, in mW.
+The power of one copy at TT in run r26 is given in the next table, in mW.
 Full load is the estimate window of the testbench workload (sign-off), and
 idle is its window with the clocks running and the tap toggling at line
 rate but no estimate in progress (idle-ratio check).
@@ -342,24 +348,24 @@ rate but no estimate in progress (idle-ratio check).
 ============================================  =========  ======
 Part                                          Full load  Idle
 ============================================  =========  ======
-standard cells                                18.86      2.60
+standard cells                                19.14      2.61
 macros, typical Liberty at the workload       76.27      1.80
 macros, the specification's IR figures        46.00      46.00
-total                                         141.12     50.41
+total                                         141.41     50.42
 ============================================  =========  ======
 
 The macro rows are estimates. Sign-off adds the specification's figures for
 IR analysis (5 mW per 64x256 macro, 3 mW per 128x64 macro) to each macro's
 Liberty power, so its power and IR figures took a 64x256 macro at 8.0 mW and
 a 128x64 macro at 8.86 mW, more than the specification's figures alone. The
-added 46 mW also stands in the idle column. Two copies draw 282.2 mW at full
+added 46 mW also stands in the idle column. Two copies draw 282.8 mW at full
 load and 100.8 mW idle. No power was computed at SS or FF.
 
 6 Scan
 ======
 
 The block has 16 scan chains, given in the next table as they were traced
-through the final database of run r25. The scan-shift check of run r25
+through the final database of run r26. The scan-shift check of run r26
 flushed every chain of the routed netlist with these lengths. Chain i runs
 from scan_in[i] to scan_out[i] and stays in one clock domain. Within a domain
 the flops are ordered by unit clock gate before the chains are cut, as the
@@ -369,8 +375,7 @@ not scan flops and are on no chain.
 =======  =====  =====  =======
 Chain    Clock  Flops  Inverts
 =======  =====  =====  =======
-0        clk    479    yes
-1 to 14  clk    480    no
+0 to 14  clk    480    no
 15       hclk   289    yes
 =======  =====  =====  =======
 
@@ -389,69 +394,71 @@ Scan shift follows the shift-mode constraints (constraints/shift.sdc):
    hresetn drive the domain resets directly. They are held high during shift
    and changed only with the clocks stopped.
 
-In functional operation scan_en and scan_mode must be 0. In run r25 sign-off
-the shift mode had +6,175.0 ps of setup slack at SS and +4.6 ps of hold slack
+In functional operation scan_en and scan_mode must be 0. In run r26 sign-off
+the shift mode had +6,175.8 ps of setup slack at SS and +1.9 ps of hold slack
 at FF.
 
 7 Hold margin
 =============
 
-The worst hold slack in run r25 is +4.6 ps at FF, in the functional and the
-shift mode alike, from u_fft/wpoint[48]_reg to the data pin wdata_in[32] of
-the macro u_fft/u_bank2/u_macro, and no other path at FF has less. Because
-that path ends at a macro pin, its slack rests on the macro's typical Liberty
-view and is an estimate (section 8). TT gives +13.2 ps and SS +19.0 ps, and
-between registers +14.7 ps at TT and +25.3 ps at SS. The worst hold path at
-SS runs from the input port scan_in[4] into the scan input of
-u_window/row_back1[106]_reg, and so does the worst at TT. The slacks were
-measured with OpenSTA on the final database and SPEF under the functional
-constraints, and sign-off of run r25 gives the same +4.6 ps at FF, +13.2 ps
-at TT and +19.0 ps at SS.
+The worst hold slack in run r26 is +1.9 ps at FF, in the functional and the
+shift mode alike, from u_fft/unload_end_reg on the FFT's gated clock to
+u_seq/unloads[0]_reg on the ungated one, and no other path at FF has less.
+TT gives +14.1 ps and SS +19.2 ps, and between registers +14.2 ps at TT and
++25.4 ps at SS. The worst hold path at SS runs from the input port
+scan_in[3] into the scan input of u_window/row_back1[55]_reg, and so does
+the worst at TT. The slacks were measured with OpenSTA on the final database
+and SPEF under the functional constraints, and sign-off of run r26 gives the
+same +1.9 ps at FF, +14.1 ps at TT and +19.2 ps at SS. Sign-off includes a
+hold uncertainty of 8 ps in each.
 
 Detailed routing does not repeat exactly, even on one machine with the same
 global route. A rebuild of release 1.0 on another machine of the same kind
 gave FF hold +4.0 ps against the +6.1 ps of run r14, that is 2.1 ps less.
-The chip should therefore rely on no more hold margin inside the block than
-the +4.6 ps of run r25 less 2.1 ps, that is 2.5 ps.
+The +1.9 ps of run r26 is less than that spread, so the chip should rely on
+no hold margin inside the block beyond the 8 ps uncertainty that sign-off
+already applies.
 
 No flat timing of two copies has been run for this block. On this kit, flat
 timing with both copies has been seen 4 to 6 ps worse than the block alone,
-which is more than those 2.5 ps and can exceed the block's whole +4.6 ps.
-The chip must therefore either time the two copies flat, with the netlist
-and SPEF of the hand-off set and its own clock tree at the clock pins, or add
-hold margin of its own.
+which exceeds the block's whole +1.9 ps. The chip must therefore either time
+the two copies flat, with the netlist and SPEF of the hand-off set and its
+own clock tree at the clock pins, or add hold margin of its own.
 
 The port slacks under the budgets of the interface specification are given
-in the next table, in ps. They were measured on the run r25 database with the
+in the next table, in ps. They were measured on the run r26 database with the
 SPEF of the final views and the functional sign-off constraints. On run r10
 the same sessions agreed with sign-off where it reports the same path
-(output setup at SS, output hold at FF), and on run r25 they were not
+(output setup at SS, output hold at FF), and on run r26 they were not
 compared with sign-off.
 
 ==========================  ========  =======  =======
 Ports                       Setup SS  Hold SS  Hold FF
 ==========================  ========  =======  =======
-tap_data[511:0]             238.1     31.4     8.4
-tap_valid                   288.1     60.2     10.0
-res_ready                   208.6     78.9     17.2
-res_valid, res_data[63:0]   193.9     123.6    65.6
-ahb_* inputs                751.1     30.1     7.7
-ahb_* outputs               575.0     165.7    80.7
-irq                         1183.9    156.9    77.7
-scan_in[14:0]               370.2     19.0     8.5
-scan_in[15]                 1530.5    68.4     41.0
-scan_out[14:0]              301.6     118.1    56.7
-scan_out[15]                1508.9    177.7    89.0
+tap_data[511:0]             234.5     37.6     11.9
+tap_valid                   269.7     75.2     18.0
+res_ready                   217.5     80.0     36.5
+res_valid, res_data[63:0]   132.8     143.2    77.2
+ahb_* inputs                741.3     34.6     12.5
+ahb_* outputs               575.8     163.1    79.1
+irq                         1164.8    174.4    85.1
+scan_in[14:0]               372.4     19.2     7.0
+scan_in[15]                 1551.9    46.7     28.5
+scan_out[14:0]              306.2     90.0     40.0
+scan_out[15]                1514.8    172.8    83.7
 ==========================  ========  =======  =======
 
-At FF the AHB-Lite inputs have the least hold slack at the ports, 7.7 ps,
-and the tap and scan_in[14:0] follow with 8.4 ps and 8.5 ps. At SS
-scan_in[14:0] has the least, 19.0 ps. All of these inputs have a minimum
-input delay of 0, so they must not change before the block's mean arrival of
-their clock. After the 2.1 ps spread between machines, the 7.7 ps at FF
-leaves 5.6 ps, which lies within the 4 to 6 ps that flat timing has been
-seen to lose. The chip should therefore hold these inputs until some time
-after that arrival, or time those paths flat.
+At FF scan_in[14:0] has the least hold slack at the ports, 7.0 ps, and the
+tap and the AHB-Lite inputs follow with 11.9 ps and 12.5 ps. At SS
+scan_in[14:0] also has the least, 19.2 ps. All of these inputs have a
+minimum input delay of 0, so they must not change before the block's mean
+arrival of their clock. After the 2.1 ps spread between machines, the
+7.0 ps at FF leaves 4.9 ps, which lies within the 4 to 6 ps that flat timing
+has been seen to lose. The chip should therefore hold these inputs until
+some time after that arrival, or time those paths flat. The res_valid setup
+slack of 132.8 ps at SS is the least of the result port. Its worst path
+starts at the result register, whose scan flop also drives the sequencer's
+logic, and passes the gate that masks it with the synchronized core reset.
 
 8 Estimates
 ===========
@@ -465,9 +472,9 @@ section 5.3 and the IR drop of section 5.2, so all of these are estimates.
 
 On the run r14 netlist no port reached a macro pin through combinational
 cells, so no port arc of the timing models passed through a macro. This was
-not checked again on run r25. In run r25 each macro input pin whose driver
+not checked again on run r26. In run r26 each macro input pin whose driver
 lies behind the pin edge is driven by a buffer of its own
-(BUFx2_ASAP7_75t_R, named pinbuf_*) placed in front of the pin, 430 pins in
+(BUFx2_ASAP7_75t_R, named pinbuf_*) placed in front of the pin, 308 pins in
 all. The insertion delays leave the macro clock pins out, and the port
 figures of sections 3, 4 and 7 are expected to rest on the standard cells
 alone. The kit has no layout for the macros either, so their cells are empty
@@ -501,7 +508,7 @@ need no script from the sign-off installation.
 
 The set is built from a clean checkout with make signoff, which builds every
 stage to the final views and runs sign-off and the own checks, followed by
-make handoff. The figures of run r25 were measured on its final views and
+make handoff. The figures of run r26 were measured on its final views and
 its hand-off set, with the functional constraints of the constraints folder.
 The rows without a driver and the output hold table used those constraints
 less the port drivers.
