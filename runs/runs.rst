@@ -320,3 +320,14 @@ the run. Cells exclude taps, endcaps and fill.
      - 7,979.5
      - 56,998
      - r25_release.rst
+   * - r26
+     - ae1ea2b
+     - whole flow from an empty folder, release run of release 1.2: res_valid masked with the synchronized core reset and the done report one cycle after the load; routed clean at iteration 9 (73 min); release bars passed
+     - +13.6
+     - 0
+     - +1.9 FF, +14.1 TT, +19.2 SS
+     - 0
+     - 0 router markers
+     - 7,929.8
+     - 56,786
+     - r26_release.rst
