@@ -256,19 +256,41 @@ signoff: views
 SIGNOFF_CONFIG ?= signoff/tonopah_sre.toml
 SIGNOFF_OUT    ?= build/signoff
 UNIT_TESTS     ?= fft front back control
-CI_STEPS       ?= ci-tests ci-proofs ci-units ci-signoff ci-flow ci-early ci-targets
+CI_FIRST       ?= ci-signoff
+CI_SOURCES     ?= ci-tests ci-proofs ci-units
+CI_FLOW        ?= ci-flow ci-early ci-targets
 
-.PHONY: ci ci-tests ci-proofs ci-units ci-signoff ci-early ci-targets
+.PHONY: ci ci-lane ci-tests ci-proofs ci-units ci-signoff ci-early ci-targets
 
-# Every step runs even after a failure, and the last line counts them.
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+# Sign-off's function groups run alone, since their mutant proofs give up
+# after about a minute. The other checks of the sources and the flow then
+# run side by side, each lane in its own order. Every step runs even after a
+# failure, and the last line counts them.
+ci: lib
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FIRST)" CI_LOG=$(SIGNOFF_OUT)/ci_first; \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_SOURCES)" CI_LOG=$(SIGNOFF_OUT)/ci_sources \
+	  > $(SIGNOFF_OUT)/ci_sources.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE="$(CI_FLOW)" CI_LOG=$(SIGNOFF_OUT)/ci_flow \
+	  > $(SIGNOFF_OUT)/ci_flow.log 2>&1; \
+	wait; \
+	cat $(SIGNOFF_OUT)/ci_sources.log $(SIGNOFF_OUT)/ci_flow.log; \
+	passed=0; failed=0; \
+	for lane in ci_first ci_sources ci_flow; do \
+	  lane_passed=0; lane_failed=1; \
+	  read lane_passed lane_failed < $(SIGNOFF_OUT)/$$lane.count; \
+	  passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+ci-lane:
+	@rm -f $(CI_LOG).count; passed=0; failed=0; \
+	for step in $(CI_LANE); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED $$step"; fi; \
+	done; \
+	echo "$$passed $$failed" > $(CI_LOG).count
 
 ci-tests:
 	python3 -m pytest -q -p no:cacheprovider tests

@@ -13,7 +13,10 @@ set -eu
 
 stamp=$1
 shift
-next=$stamp.next
+
+# Each run writes a file of its own and renames it into place, so that makes
+# running side by side can stamp the same inputs.
+next=$stamp.next.$$
 mkdir -p "$(dirname "$stamp")"
 : > "$next"
 
