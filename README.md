@@ -380,11 +380,13 @@ that spread.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model and flow-script tests, the
-formal proofs, the unit testbenches, sign-off's lock, design, bench,
-coverage and mutant checks, the flow through placement repair, sign-off's
-early check on the placed database, and the floorplan and scan target
-check. It ends with a line that counts the passed and failed steps.
+The test command is `make ci`. It runs sign-off's lock, design, bench,
+coverage and mutant checks first, alone. Then the model and flow-script
+tests, the formal proofs and the unit testbenches run in one lane, beside
+the flow through placement repair, sign-off's early check on the placed
+database and the floorplan and scan target check in another. Each lane's
+log is printed when both have ended, and the last line counts the passed
+and failed steps.
 
 To reach the hand-off set from a clean checkout:
 
