@@ -152,8 +152,8 @@ the size.
 A read at offset 0x800 + 4b returns the 32-bit value of bin b (0 to 511) of
 trial READBACK_TRIAL from the last estimate. The read sends a request to the
 core, and ahb_hreadyout stays 0 until the value has returned. At the rated
-clocks that takes 7 wait states, or 8 for a read that follows another at
-once, and never more than 7 hclk plus 12 clk cycles. A read while BUSY is 1
+clocks that takes 7 wait states, or 7 to 8 for a read that follows another
+at once, and never more than 7 hclk plus 12 clk cycles. A read while BUSY is 1
 or CORE_RESET is 1 ends at once with ERROR and sends nothing. After a core
 reset or an ABORT the spectra are undefined until the next estimate ends.
 
@@ -223,16 +223,21 @@ call a hang. N = hi - lo + 1 is the number of bins searched, and the last
 word is the one that the clk edge takes as word 64 of the last snapshot.
 res_valid rises that late only if the result port is free.
 
-==========================================  =================  =================
-Interval, at most                           LANES = 4          LANES = 2
-==========================================  =================  =================
-last word to res_valid 1, one snapshot      6,857 + 4N clk     8,008 + 4N clk
-last word to res_valid 1, two or more       7,475 + 4N clk     8,630 + 4N clk
-res_valid 1 to DONE and BUSY 0              1 clk + 4 hclk     1 clk + 4 hclk
-res_valid 1 to irq 1, DONE enabled          1 clk + 5 hclk     1 clk + 5 hclk
-==========================================  =================  =================
+==========================================  ====================  ====================
+Interval, at most                           LANES = 4             LANES = 2
+==========================================  ====================  ====================
+last word to res_valid 1, one snapshot      6,857 + 4N clk        8,009 + 4N clk
+last word to res_valid 1, two or more       7,475 + 4N clk        8,631 + 4N clk
+res_valid 1 to DONE                         1 clk + 4 hclk        1 clk + 4 hclk
+res_valid 1 to BUSY 0                       1 clk + 4 hclk, or    1 clk + 4 hclk, or
+                                            7 clk + 8 hclk where  7 clk + 8 hclk where
+                                            a fabric reset came   a fabric reset came
+                                            during the estimate   during the estimate
+res_valid 1 to irq 1, DONE enabled          1 clk + 5 hclk        1 clk + 5 hclk
+==========================================  ====================  ====================
 
-At N = 510 the first two rows give 8,897 and 9,515 clk cycles at LANES = 4.
+At N = 510 the first two rows give 8,897 and 9,515 clk cycles at LANES = 4,
+and 10,049 and 10,671 at LANES = 2.
 
 START is accepted only if all of the following hold: BUSY is 0, CORE_RESET is
 0, 1 <= SNAPSHOTS <= 8, 1 <= lo <= hi <= 510 and every trial delay is at most
@@ -275,10 +280,10 @@ new result while res_valid is 1 and not taken     the new result waits in the co
 DONE set while another flag is being cleared      a flag set and cleared in one cycle stays set
 AHB transfer while hresetn is 0                   ahb_hreadyout 1; the manager drives IDLE as
                                                   AHB-Lite requires in reset
-transfer in its data phase when hresetn falls     ends with ahb_hreadyout 1 and OKAY, read data
-                                                  undefined; a START written then may or may not
-                                                  start an estimate, which then runs as after a
-                                                  fabric reset alone
+transfer in its data phase when hresetn falls     ends on the next hclk edge with ahb_hreadyout 1;
+                                                  response and read data undefined; a START
+                                                  written then may or may not start an estimate,
+                                                  which then runs as after a fabric reset alone
 AHB transfer after hresetn rises, while the       held with ahb_hreadyout 0 and served when the
 fabric logic is still in reset                    reset ends
 AHB access while CORE_RESET is 1                  register file served as usual, START refused,

@@ -161,8 +161,8 @@ module sre_ahb #(
     end
   end
 
-  // hresetn reaches ahb_hreadyout through one gate, so that every transfer is
-  // ignored with OKAY while the manager is in reset. The path needs a bound.
+  // hresetn reaches ahb_hreadyout through one gate, so that every transfer
+  // ends at once while the manager is in reset. The path needs a bound.
   assign ahb_hreadyout = ~hresetn | ~phase_valid | (~fabric_reset & (register_access | error_second | spectrum_ready));
   assign ahb_hresp     = immediate_error | error_first | error_second;
 
