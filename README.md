@@ -39,7 +39,9 @@ followed, and then the release bars:
     SIGNOFF PASS tonopah_sre: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The figures below come from r26 (run record r26) unless a row names
-another run. Nothing is open in `signoff/pending`.
+another run. The commits after 9e084dd change the CI, documents and one
+comment in `rtl/sre_ahb.sv`, and no logic, so r26's figures stand for
+them. Nothing is open in `signoff/pending`.
 
 In release 1.1 res_valid was a register that the synchronized core reset
 cleared on its first edge, the third clk edge after rst_n fell, so a
@@ -363,6 +365,14 @@ that spread.
   was not measured. Nine clock pins stay over the ECO's 60 ps at SS,
   behind buffers without a faster flavour, though the worst at TT, where
   the limit of 60 ps applies, is 44.5 ps.
+- The latency bounds of the interface specification (section 7.1) and
+  the read-back wait states (section 5.2) were measured by RTL simulation
+  of commit ae1ea2b with benches that are not in the repository, and no
+  committed test checks them. The bound from res_valid to BUSY 0 after a
+  fabric reset, 7 clk + 8 hclk, is the sum of the done handshake's
+  crossings. In simulation at the rated clocks, at hclk 40 MHz, at clk
+  3.1 ns and 12 ns, at both 10 ns and at 16 random slower pairs, it was
+  never passed and never closer than 3.6 ns.
 - No testbench sweeps an ABORT across the load of a result. The
   interface specification's outcome for that case (section 7.2) rests on
   the sequencer's design: an ABORT in the cycle of the load stops the load,
